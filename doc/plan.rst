@@ -1,0 +1,175 @@
+VAXJO-OMB design plan
+=====================
+
+VAXJO-OMB is the opacity micromap builder of the ray-tracing acceleration-structure unit, one per graphics cluster. It is built in ASAP7 at 1.0 GHz as a top level (``omb_top``) that holds the spine and four hardened copies of one slice (``omb_slice``). The behaviour at the ports is specified in the interface specification. This document covers how the design is divided, its pipelines, memories, clocks and floorplan, and the figures that these rest on.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - holds
+   * - top
+     - ``omb_top``
+     - ``omb_spine`` and the slices ``u_slice_nw``, ``u_slice_sw`` (R0), ``u_slice_ne``, ``u_slice_se`` (MY)
+   * - spine
+     - ``omb_spine``
+     - ``omb_tri_in``, ``omb_setup``, ``omb_dealer``, ``omb_rob``, ``omb_omm_out``, ``omb_tex_fill``, ``omb_csr``, ``omb_l2_station``, the slice stations
+   * - slice, hardened
+     - ``omb_slice``
+     - ``omb_slice_if``, ``omb_mt_step``, two ``omb_lane``, ``omb_bank_arb``, ``omb_xbar``, ``omb_tile_store``, ``omb_packer``
+
+Wrappers hide every cell that a synthesis tool must not choose. ``omb_sram_2p`` holds one ``fakeregfile_128x64`` with both clocks on ``clk`` and the write mask tied high. ``omb_clock_gate`` holds one ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``. ``omb_sync`` is a two-flop synchronizer and ``omb_reset_sync`` a reset synchronizer with asynchronous assertion, bypassed by ``test_mode``. Nothing else uses an asynchronous reset. Control flops take a synchronous reset, and datapath flops have none.
+
+Spine
+-----
+
+A triangle passes the spine in this order.
+
+#. ``omb_tri_in`` takes the beat into a two-entry skid buffer, so ``tri_ready`` is a flop gated by reset. It applies the buffer rules of the interface specification, captures CUTOFF and FORMAT, and counts the triangle against its buffer.
+#. ``omb_setup`` forms E1, E2, D, its sign, and G1 and G2 at the tile origin in three pipeline stages (products of 17-bit operands, then sums, then the absolute value).
+#. ``omb_dealer`` cuts the triangle into jobs. A job is one output word: 64 microtriangles in the 2-state format or 32 in the 4-state format, from index ``first`` for ``count`` states. It takes one reorder tag for each job and sends at most one job a cycle, to the slice with the most credits (the lowest index on a tie). A job needs a free tag and a credit.
+#. Each slice returns a word with its tag. ``omb_rob`` keeps the words in 32 entries of flops and releases them in tag order to ``omm_out``, which is a skid buffer with ``omm_valid`` gated by reset. The per-word fields of the output beat (ID, word index, last, format, level, count) are written into the entry at dispatch.
+#. When the last word of a triangle leaves, ``omb_tex_fill`` lowers the held count of that triangle's buffer.
+
+The job format is ``job_t`` in ``omb_pkg``. It carries the parent's vertex 0, its two edge vectors, |D| and the sign of D, G1 and G2 at the tile origin, and the control fields. The slice keeps no triangle state.
+
+Credits and round trip. Each slice has an eight-entry job FIFO, and the spine holds eight credits for it. A credit is taken at dispatch and returned when the slice moves the job from its FIFO into its two job slots. The path is spine dealer register, spine station, slice input register, FIFO (3 cycles), and the credit comes back through the slice output register and the spine station (2 cycles). Eight credits therefore cover a round trip of 5 cycles with 3 to spare, so credits stall a slice only when its FIFO is really full.
+
+Reorder depth. A slice holds at most 8 jobs in its FIFO and 2 in its slots, and a word takes up to 3 cycles to return. Four slices hold 40 jobs at most, but throughput needs only 2 or 3 a slice. 32 tags keep all slices busy, and the dealer stops when tags run out, so the results path never needs back-pressure.
+
+Register stations. The spine places exactly one register station each way between its logic and each slice port: job and reset out, fill out, result, credit and stall in. Every slice port is registered inside the slice as well, so every path between the levels runs flop to flop with a whole cycle for the wire between the station and the slice edge.
+
+Slice
+-----
+
+Slice ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the spine's synchronizer, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains
+   * - ``job_valid``, ``job_data``
+     - in
+     - 1, ``JOB_BITS``
+     - one job
+   * - ``credit``
+     - out
+     - 1
+     - one job left the FIFO
+   * - ``fill_valid``, ``fill_buffer``, ``fill_beat``, ``fill_data``
+     - in
+     - 1, 1, 7, 256
+     - one texture beat for a tile buffer
+   * - ``result_valid``, ``result_tag``, ``result_word``
+     - out
+     - 1, 5, 64
+     - one finished word
+   * - ``conflict``
+     - out
+     - 2
+     - a lane lost this cycle to a bank conflict, one bit per lane
+
+Inside the slice, ``omb_slice_if`` registers every port, holds the job FIFO, and keeps the edge registers of two job slots. ``omb_mt_step`` takes the microtriangles of the job in the oldest slot in index order and gives each lane one when it can take one, two a cycle at most. For each microtriangle it forms the discrete barycentrics from the index (interface specification, Microtriangles), the three edge offsets ck |D| or (ck + 1) |D| by shift and add of the six-bit coordinates, and the bounding box, clamped to 0 to 63. A microtriangle whose box misses the tile, or of a degenerate triangle, is sent as an empty token.
+
+Each lane walks the box in windows of ``WINDOW_TEXELS`` texels (4x4 for 16, 8x4 for 32), aligned to the window grid, in raster order. A window that an edge excludes whole is skipped. The walker tests the next two windows each cycle and issues the first one that is not excluded, so one excluded window costs no cycle. A lane starts a new microtriangle in the cycle after the last window of the previous one.
+
+Lane pipeline, window address to accumulated minimum and maximum, seven cycles as allowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - window advance, conflict check and grant for both lanes (``omb_bank_arb``), bank address registers
+   * - 2
+     - address reaches the SRAM, which captures it at the end of the cycle
+   * - 3
+     - read data into the bank output registers at the macro pins
+   * - 4
+     - crossbar (``omb_xbar``), lane data registers
+   * - 5
+     - coverage mask applied, 16 to 4 minimum and maximum
+   * - 6
+     - 4 to 1
+   * - 7
+     - accumulation into the microtriangle's running minimum and maximum
+
+The coverage mask of a window is formed from the edge offsets in cycles 1 to 4, beside the read. Classification follows in cycle 8 and the state goes to ``omb_packer``, which writes it into the word of its slot at its position. A word leaves on ``result_*`` when all ``count`` states are in, and its slot is then free for the next job.
+
+Bank arbitration. Both lanes present their next window in cycle 1. Two windows conflict when they need one bank at different rows. When both lanes read the same window, the read is shared. On a conflict the lane with priority is granted and the other stalls for the cycle and reports it on ``conflict``. Priority rotates to the other lane after every conflict, so neither lane can be starved.
+
+Tile store and bank map
+-----------------------
+
+The tile store is eight ``omb_sram_2p`` banks of 128 words of 64 bits. Each word holds a 4x2 block of texels, byte ``4 v[0] + u[1:0]``. Tile buffer b uses rows 64b to 64b + 63 of every bank, and within a buffer the row is ``{u[5:4], v[5:2]}``. The bank number depends on the window size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_TEXELS``
+     - window
+     - bank number (3 bits)
+     - banks a window reads
+   * - 8
+     - 4x2
+     - ``{(u[3:2] + 2 v[2]) mod 4, v[1]}``
+     - 1
+   * - 16
+     - 4x4
+     - ``{(u[3:2] + 2 v[2]) mod 4, v[1]}``
+     - 2
+   * - 32
+     - 8x4
+     - ``{u[3] ^ v[2], u[2], v[1]}``
+     - 4
+
+Each map is one-to-one over the tile. With 16, the windows of any 2x2 group read eight different banks, so two lanes on neighbouring windows never conflict. With 32, horizontally and vertically neighbouring windows read different banks. A fill beat (an 8x4 block) writes one whole row in each of four banks under every map, through the write ports, which reads never use. The fill into a buffer and the reads of the same buffer never overlap, because the buffer rules of the interface specification keep a buffer empty while it is filled.
+
+Window size
+-----------
+
+``WINDOW_TEXELS`` is a parameter of ``omb_slice`` (16 or 32 in the RTL, 8 in the model only). The value is chosen at the first synthesis as the one nearest 24,000 cells a slice among those whose modelled sustained rate on the workload is at least 3.3 microtriangles a cycle. The model's figures and the cell counts are recorded in the runs table.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 ns) clocks the spine and the slices. ``reg_clk`` (5.0 ns) clocks only the register bridge at the spine's foot. The core reset is synchronized in the ``clk`` domain by ``omb_reset_sync`` and in the ``reg_clk`` domain by a second one, which holds the bridge idle while the core is in reset. The register-domain reset has its own synchronizer. The synchronized core reset reaches each slice through the spine's station and the slice's input register as a synchronous reset, two cycles after the spine's own logic.
+
+The register port is a four-phase handshake. The bridge raises a request level with the payload held, the core performs the access when its synchronized copy of the request is high and it has not yet answered, and it raises an answer level with the read data held. The bridge returns ``csr_ack`` when it sees the answer and drops its request. The core drops its answer when the request falls. The bridge raises a new request only when its copy of the answer is low, so after a reset of either side no access is invented and no stale answer is taken.
+
+Crossings: the request and answer levels through ``omb_sync``, and the payload and read data as held data qualified by them. Their timing bound is ``set_max_delay`` of one destination period with ``-ignore_clock_latency``.
+
+Floorplan
+---------
+
+The outline is a rectangle with the spine as a full-height column in the middle and two slices stacked on each side, each abutting the spine, with a channel of at most 10 um between the upper and lower slice. The right pair is the left pair mirrored about the vertical axis (MY), so every slice's pins face the spine. Slice height and every slice origin are multiples of 8.64 um, the least common multiple of the row height (0.27 um) and the M2, M4 and M6 pitches.
+
+In each slice the eight SRAMs stand against the outer edge, with their pins toward the spine. The bank output registers sit at the macro pins, the crossbar beside them, the lanes between the crossbar and the spine edge, and the interface registers and job FIFO at the spine edge. Slice pins are on M4 (and M6 outside the band) on the spine-facing edge only. M6 in a horizontal band of one third of the slice height is kept free for the top, which routes the L2 request bus through the band of the upper slices.
+
+The spine holds, from foot to head, the register bridge, triangle intake, output and reorder buffer, setup and dealer at the height of the lower slices' job pins, a station beside each slice's pin group, and fill control at the head. The L2 station sits at the band's height.
+
+Layers and power: slices route on M1 to M6 with M5 and M6 straps, the top on M1 to M7 with M8 and M9 straps. The static drop limit of 3% is shared as 0.8% inside a slice and 2.2% at the top, with 2.5 mW for each SRAM.
