@@ -345,7 +345,7 @@ All registers are 32 bits wide and live in the core clock domain. Reads have no 
    * - 0x08
      - STATUS
      - ro
-     - 0
+     - 0x20
      - bits 1:0 buffer 0 state, bits 3:2 buffer 1 state (0 empty, 1 loaded, 2 current, 3 draining), bit 4 fill target, bit 5 idle (no triangle accepted whose last word has not left)
    * - 0x0C
      - IDENT
@@ -448,4 +448,4 @@ Performance
 
 Peak rate is eight microtriangles per cycle, when every microtriangle covers texels of a single 4x4-aligned window. The sustained mixed workload below must reach at least 3.0 microtriangles per cycle, measured from the first triangle accepted to the last word returned.
 
-The sustained mixed workload is a seeded stream of 512 triangles over two tiles. Each triangle has a level L drawn uniformly from 2 to 6 and a microtriangle leg length uniform between 1 and 3 texels. Its longest edge is that length times 2^L, capped at 60 texels so that the triangle fits the tile. Its shape is a random triangle whose two other edges are 0.5 to 1.0 of the longest, rotated by a uniform angle and placed at a uniform position inside the tile. The format alternates every 128 triangles by a FORMAT write, the cutoff is fixed, the texture port sends each next tile as soon as it is accepted with ``tex_valid`` always 1, every 256th triangle has ``switch`` = 1, and ``omm_ready`` is 1 in 90% of cycles at random.
+The sustained mixed workload is a seeded stream of 512 triangles over two tiles. Each triangle has a level L drawn uniformly from 2 to 6 and a microtriangle leg length uniform between 1 and 3 texels. Its longest edge is that length times 2^L, capped at 60 texels so that the triangle fits the tile. Because of the cap, level-6 microtriangles have legs of 0.5 to 0.94 texels, because a level-6 triangle of this shape with longer legs does not fit the tile. Its shape is a random triangle whose two other edges are 0.5 to 1.0 of the longest, rotated by a uniform angle and placed at a uniform position inside the tile. The format alternates every 128 triangles by a FORMAT write, the cutoff is fixed, the texture port sends each next tile as soon as it is accepted with ``tex_valid`` always 1, and ``omm_ready`` is 1 in 90% of cycles at random. Triangles 0 to 255 use the first tile and triangle 256 has ``switch`` = 1. Vertices are rounded to the nearest Q8.8 value, the winding is random, the texels of both tiles are random bytes, and CUTOFF is 0x80.

@@ -1,0 +1,88 @@
+{
+  "top": "omb_top",
+  "files": [
+    "rtl/omb_pkg.sv",
+    "rtl/omb_clock_gate.sv",
+    "rtl/omb_sram_2p.sv",
+    "rtl/omb_tile_store.sv",
+    "rtl/omb_bank_arb.sv",
+    "rtl/omb_xbar.sv",
+    "rtl/omb_lane.sv",
+    "rtl/omb_mt_step.sv",
+    "rtl/omb_packer.sv",
+    "rtl/omb_slice_if.sv",
+    "rtl/omb_slice.sv",
+    "rtl/omb_sync.sv",
+    "rtl/omb_reset_sync.sv",
+    "rtl/omb_tri_in.sv",
+    "rtl/omb_setup.sv",
+    "rtl/omb_dealer.sv",
+    "rtl/omb_rob.sv",
+    "rtl/omb_omm_out.sv",
+    "rtl/omb_tex_fill.sv",
+    "rtl/omb_csr.sv",
+    "rtl/omb_l2_station.sv",
+    "rtl/omb_spine.sv",
+    "rtl/omb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "omb_tb",
+    "files": [
+      "tb/omb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/omb_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/sim/fakeregfile_128x64.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/omb_top/config.mk",
+    "sdc": [
+      "constraints/omb_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_mtri_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

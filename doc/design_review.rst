@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked only from the requirements and the plan. Each reader took one kind of fault (ordinary operation, limits and mode changes, budgets) and worked concrete cases through the plan. A second set of cases came later from a reading of the plan and the requirements, with nothing run. The table keeps each fault that held, its severity, the fix in the specification, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A cutoff write made during the first cycles after a core reset was acknowledged by the register side and lost, so triangles used the reset cutoff.
+     - serious
+     - No acknowledge while the core is in reset. The access waits and is performed after the reset.
+     - bench run ``reset_csr`` (a write in every ``reg_clk`` cycle across a core reset and in the first cycle after it, then the cutoff that triangles use is checked)
+   * - 2
+     - A toggle-based bridge repeated a held write after a core reset and invented a read after a register-domain reset.
+     - serious
+     - Four-phase level handshake, idempotent registers, and an access outstanding across a core reset is performed again.
+     - bench run ``reset_csr`` (each reset alone after an even and an odd number of accesses, with and without one pending)
+   * - 3
+     - A core reset dropped the cluster's L2 requests.
+     - serious
+     - The L2 station has no reset and always follows its input one cycle later.
+     - L2 checker in every bench run, through every reset
+   * - 4
+     - A ready output from a flop completed a transfer at the edge where the reset asserted.
+     - serious
+     - ``tri_ready``, ``tex_ready`` and ``omm_valid`` are gated by the asynchronously asserted core reset, and ``csr_ack`` by both resets.
+     - handshake-under-reset checker in the bench runs ``reset_core`` and ``reset_both``, with reset asserted at several phases within a cycle
+   * - 5
+     - A microtriangle at the tile corner wrapped its box to the far edge, and one wholly outside the tile never completed its word, so the output stopped.
+     - serious
+     - Boxes are clamped to the tile, and a microtriangle with no texel in the tile still returns its state (opaque, or unknown-opaque).
+     - bench run ``edges`` (triangles along every edge and corner, partly and wholly outside, at levels 0 and 6)
+   * - 6
+     - The window-size rule chose 8 texels on area alone, which cannot reach the sustained rate.
+     - serious
+     - Choose the size nearest the slice's cell figure among those whose modelled rate is at least 3.3 a cycle.
+     - window-size record in runs/ and the bench run ``workload``
+   * - 7
+     - After reset the first tile went to the wrong buffer, and every later tile was one behind.
+     - serious
+     - No buffer is current after reset, the first tile fills buffer 0, and a triangle is accepted only once its buffer is loaded.
+     - bench run ``tiles`` (a triangle before, during and after the first fill, after power-up and after a core reset in mid-traffic)
+   * - 8
+     - Jobs did not carry their size.
+     - minor
+     - Each job carries its first index and count.
+     - every bench run (levels 0 to 6 in ``levels``)
+   * - 9
+     - The lane pipeline table was one cycle short.
+     - minor
+     - The table shows seven cycles, the limit.
+     - slice RTL pipeline, checked by the bench's peak run ``peak``
+   * - 10
+     - A triangle stalled by a full reorder buffer still had jobs to deal when its buffer was refilled.
+     - minor
+     - A buffer holds every triangle accepted against it until its last word leaves.
+     - bench run ``tiles`` (tile change while the output is held off in the middle of a large triangle)
+   * - 11
+     - SRAM inputs need about 63 ps of hold, more than a flop beside the macro gives.
+     - minor
+     - Write mask tied inside the wrapper, and one delay cell budgeted on each of the 640 remaining inputs.
+     - hold at the fast corner at the SRAM pins in the first routed slice (not yet run)
+   * - 12
+     - The sketched outline was off the row and track grid.
+     - minor
+     - Slice height and origins on multiples of 8.64 um, slice pins on horizontal layers only.
+     - floorplan script and the floorplan check in CI
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A triangle switching to a buffer that still holds an old tile was classified on that tile, or the builder hung waiting for a buffer that could not be refilled.
+     - serious
+     - Buffers have four states. A switching triangle waits until its buffer is loaded with a tile that no triangle has used.
+     - bench run ``tiles``, model test of the buffer rules
+   * - A2
+     - A third tile sent ahead overwrote a loaded tile that no triangle had used.
+     - serious
+     - Fill goes only into an empty buffer, so the third tile waits with ``tex_ready`` low until a buffer drains.
+     - bench run ``tiles``, model test of the buffer rules
+   * - A3
+     - A write performed just before a core reset was acknowledged by the register side after the reset had erased it.
+     - serious
+     - The core reset is synchronized into the register domain. While it is asserted the bridge is idle, its answer synchronizer is cleared and ``csr_ack`` is blocked, so the held request is issued again.
+     - bench run ``reset_csr``
+   * - A4
+     - A core reset in the middle of a tile left the texture stream misaligned for every later tile.
+     - serious
+     - A tile is loaded only when ``tex_last`` falls on beat 127. Short and long tiles are discarded, counted, and the stream is realigned on the next ``tex_last``.
+     - bench run ``framing``, model test of the framing rules
+   * - A5
+     - The switch bit of the first triangle after reset had two readings, so a driver and the builder could disagree on the buffer.
+     - serious
+     - The first triangle after a core reset always uses buffer 0 and its switch bit is ignored.
+     - bench run ``tiles``, model test of the buffer rules

@@ -1,0 +1,200 @@
+# Floorplan and layer targets of the slice on a floorplanned or placed database.
+# Usage: openroad -exit -no_init scripts/check_floorplan.tcl with ODB, CONFIG and REPORT in the environment.
+
+set failures 0
+set report_lines {}
+
+proc finding {status name detail} {
+  global failures report_lines
+  if {$status ne "pass"} {
+    incr failures
+  }
+  lappend report_lines [format "%-5s %-22s %s" $status $name $detail]
+}
+
+foreach variable {ODB CONFIG REPORT} {
+  if {![info exists ::env($variable)]} {
+    puts "FAIL  setup                  $variable is not set"
+    exit 1
+  }
+}
+if {![file exists $::env(ODB)]} {
+  puts "FAIL  setup                  no database $::env(ODB)"
+  exit 1
+}
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc microns {value} {
+  global units
+  return [expr {double($value) / $units}]
+}
+
+# OUTLINE
+set grid_um 8.64
+set height_um [microns [expr {[$die yMax] - [$die yMin]}]]
+set steps [expr {$height_um / $grid_um}]
+if {abs($steps - round($steps)) < 1e-6} {
+  finding pass outline_grid [format "height %.3f um is %d x 8.64 um" $height_um [expr {round($steps)}]]
+} else {
+  finding FAIL outline_grid [format "height %.3f um is not a multiple of 8.64 um" $height_um]
+}
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set target 52.0
+set tolerance 1.0
+set detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +/- %.0f" \
+  $utilization $cell_area $macro_area $core_area $target $tolerance]
+if {abs($utilization - $target) <= $tolerance} {
+  finding pass utilization $detail
+} else {
+  finding FAIL utilization $detail
+}
+
+# MACROS
+if {[llength $macros] != 8} {
+  finding FAIL macro_count "[llength $macros] macros, 8 expected"
+} else {
+  finding pass macro_count "8 macros"
+}
+set west_most [$core xMax]
+set misturned 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < $west_most} {
+    set west_most [$box xMin]
+  }
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set shape [$iterm getBBox]
+    lappend pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+  }
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set west_pins 0
+  foreach x $pin_x {
+    if {$x < $middle} {
+      incr west_pins
+    }
+  }
+  if {$west_pins > 0 || [llength $pin_x] == 0} {
+    incr misturned
+    finding FAIL macro_pins_east "[$inst getName] ([$inst getOrient]) has $west_pins of [llength $pin_x] signal pins away from the spine side"
+  }
+}
+if {$misturned == 0 && [llength $macros] > 0} {
+  finding pass macro_pins_east "every macro has its pins toward the spine (east) side"
+}
+if {$west_most == [$core xMin]} {
+  finding pass macro_flush [format "outer macro column at the core edge x = %.3f um" [microns $west_most]]
+} else {
+  finding FAIL macro_flush [format "outer macro column at %.3f um, core edge at %.3f um" [microns $west_most] [microns [$core xMin]]]
+}
+
+# PINS
+set band_low [expr {[$die yMin] + ([$die yMax] - [$die yMin]) / 3}]
+set band_high [expr {[$die yMin] + 2 * ([$die yMax] - [$die yMin]) / 3}]
+set pin_count 0
+set bad_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr pin_count
+      set layer [[$box getTechLayer] getName]
+      set on_east [expr {[$box xMax] == [$die xMax]}]
+      set in_band [expr {[$box yMax] > $band_low && [$box yMin] < $band_high}]
+      if {!$on_east || $layer ni {M4 M6} || ($layer eq "M6" && $in_band)} {
+        lappend bad_pins "[$bterm getName]:$layer"
+      }
+    }
+  }
+}
+if {$pin_count == 0} {
+  finding FAIL pin_sides "no signal pins placed"
+} elseif {[llength $bad_pins] == 0} {
+  finding pass pin_sides "$pin_count signal pins on the east edge, M4 or M6 outside the band"
+} else {
+  finding FAIL pin_sides "[llength $bad_pins] pins off the east edge or layer, first [lrange $bad_pins 0 4]"
+}
+
+# M6 BAND
+set band_covered 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} {
+    continue
+  }
+  if {[$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax] && [$box yMin] <= $band_low && [$box yMax] >= $band_high} {
+    set band_covered 1
+  }
+}
+if {$band_covered} {
+  finding pass m6_band "M6 obstruction covers the middle third across the core"
+} else {
+  finding FAIL m6_band "no M6 obstruction covers the middle third of the slice"
+}
+set strap_in_band {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
+        lappend strap_in_band [$net getName]
+      }
+    }
+  }
+}
+if {[llength $strap_in_band] == 0} {
+  finding pass m6_band_power "no M6 supply shape inside the band"
+} else {
+  finding FAIL m6_band_power "[llength $strap_in_band] M6 supply shapes inside the band"
+}
+
+# ROUTING LAYERS
+set config_text [read [open $::env(CONFIG)]]
+if {[regexp -line {^export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> top_layer] && $top_layer eq "M6"} {
+  finding pass routing_layers "MAX_ROUTING_LAYER = M6"
+} else {
+  finding FAIL routing_layers "MAX_ROUTING_LAYER is not set to M6 in $::env(CONFIG)"
+}
+
+set output [open $::env(REPORT) w]
+foreach line $report_lines {
+  puts $line
+  puts $output $line
+}
+close $output
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -1,0 +1,2 @@
+include = "signoff/omb_top.limits.toml"
+design = "designs/omb_top.json"
