@@ -1,0 +1,26 @@
+// Simulation model of the kit's 128x64 two-port register file, pins as in its LEF.
+// Read: at a rising edge of rclk with ren_in, rdata_out takes the addressed word; otherwise it holds.
+// Write: at a rising edge of wclk with wen_in, the bits selected by wmask_in are written.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) rdata_out <= mem[raddr_in];
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
