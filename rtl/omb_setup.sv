@@ -1,0 +1,178 @@
+// Triangle setup of edges, determinant and edge functions at the tile origin in three stages.
+module omb_setup
+  import omb_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  input  logic                          in_valid,
+  output logic                          in_take,
+  input  logic signed [COORD_BITS-1:0]  in_u0,
+  input  logic signed [COORD_BITS-1:0]  in_v0,
+  input  logic signed [COORD_BITS-1:0]  in_u1,
+  input  logic signed [COORD_BITS-1:0]  in_v1,
+  input  logic signed [COORD_BITS-1:0]  in_u2,
+  input  logic signed [COORD_BITS-1:0]  in_v2,
+  input  logic [23:0]                   in_id,
+  input  logic [2:0]                    in_level,
+  input  logic [7:0]                    in_cutoff,
+  input  logic                          in_format,
+  input  logic                          in_buffer,
+
+  output logic                          out_valid,
+  input  logic                          out_take,
+  output logic signed [COORD_BITS-1:0]  out_x0,
+  output logic signed [COORD_BITS-1:0]  out_y0,
+  output logic signed [EDGE_BITS-1:0]   out_e1x,
+  output logic signed [EDGE_BITS-1:0]   out_e1y,
+  output logic signed [EDGE_BITS-1:0]   out_e2x,
+  output logic signed [EDGE_BITS-1:0]   out_e2y,
+  output logic [AREA_BITS-1:0]          out_area,
+  output logic                          out_negative,
+  output logic                          out_degenerate,
+  output logic signed [GVALUE_BITS-1:0] out_g1,
+  output logic signed [GVALUE_BITS-1:0] out_g2,
+  output logic [23:0]                   out_id,
+  output logic [2:0]                    out_level,
+  output logic [7:0]                    out_cutoff,
+  output logic                          out_format,
+  output logic                          out_buffer
+);
+
+  typedef struct packed {
+    logic signed [COORD_BITS-1:0] x0;
+    logic signed [COORD_BITS-1:0] y0;
+    logic signed [EDGE_BITS-1:0]  e1x;
+    logic signed [EDGE_BITS-1:0]  e1y;
+    logic signed [EDGE_BITS-1:0]  e2x;
+    logic signed [EDGE_BITS-1:0]  e2y;
+    logic [23:0]                  id;
+    logic [2:0]                   level;
+    logic [7:0]                   cutoff;
+    logic                         format;
+    logic                         buffer;
+  } carry_t;
+
+  // PIPELINE CONTROL
+  // The three stages move together and stop while the dealer holds the last one.
+  logic stage1_valid;
+  logic stage2_valid;
+  logic stage3_valid;
+  logic advance;
+
+  assign advance = ~stage3_valid | out_take;
+  assign in_take = advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else if (advance) begin
+      stage1_valid <= in_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  logic stage_clk;
+
+  omb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  // STAGE 1 PRODUCTS
+  // D, G1 and G2 are formed from cross products of the vertices. This equals the edge form
+  // exactly and keeps the subtraction of the vertices out of the multiplier stage.
+  carry_t             stage1;
+  logic signed [31:0] product_01;
+  logic signed [31:0] product_10;
+  logic signed [31:0] product_12;
+  logic signed [31:0] product_21;
+  logic signed [31:0] product_20;
+  logic signed [31:0] product_02;
+
+  always_ff @(posedge stage_clk) begin
+    product_01 <= in_u0 * in_v1;
+    product_10 <= in_u1 * in_v0;
+    product_12 <= in_u1 * in_v2;
+    product_21 <= in_u2 * in_v1;
+    product_20 <= in_u2 * in_v0;
+    product_02 <= in_u0 * in_v2;
+    stage1.x0 <= in_u0;
+    stage1.y0 <= in_v0;
+    stage1.e1x <= in_u1 - in_u0;
+    stage1.e1y <= in_v1 - in_v0;
+    stage1.e2x <= in_u2 - in_u0;
+    stage1.e2y <= in_v2 - in_v0;
+    stage1.id <= in_id;
+    stage1.level <= in_level;
+    stage1.cutoff <= in_cutoff;
+    stage1.format <= in_format;
+    stage1.buffer <= in_buffer;
+  end
+
+  // STAGE 2 SUMS
+  carry_t             stage2;
+  logic signed [34:0] determinant;
+  logic signed [32:0] g1_cross;            // G1 before the sign of D is applied
+  logic signed [32:0] g2_cross;
+
+  always_ff @(posedge stage_clk) begin
+    determinant <= 35'(product_01) - 35'(product_10) + 35'(product_12) - 35'(product_21) + 35'(product_20) - 35'(product_02);
+    g1_cross <= product_20 - product_02;
+    g2_cross <= product_01 - product_10;
+    stage2 <= stage1;
+  end
+
+  // STAGE 3 MAGNITUDE AND SIGN
+  logic                          d_negative;
+  logic [AREA_BITS-1:0]          magnitude;
+  logic signed [GVALUE_BITS-1:0] g1_wide;
+  logic signed [GVALUE_BITS-1:0] g2_wide;
+
+  assign d_negative = determinant[34];
+  assign magnitude = AREA_BITS'(d_negative ? -determinant : determinant);
+  assign g1_wide = GVALUE_BITS'(g1_cross);
+  assign g2_wide = GVALUE_BITS'(g2_cross);
+
+  carry_t                        stage3;
+  logic [AREA_BITS-1:0]          area;
+  logic                          negative;
+  logic                          degenerate;
+  logic signed [GVALUE_BITS-1:0] g1;
+  logic signed [GVALUE_BITS-1:0] g2;
+
+  always_ff @(posedge stage_clk) begin
+    area <= magnitude;
+    negative <= d_negative;
+    degenerate <= (determinant == '0);
+    g1 <= d_negative ? -g1_wide : g1_wide;
+    g2 <= d_negative ? -g2_wide : g2_wide;
+    stage3 <= stage2;
+  end
+
+  // OUTPUT
+  assign out_valid = stage3_valid;
+  assign out_x0 = stage3.x0;
+  assign out_y0 = stage3.y0;
+  assign out_e1x = stage3.e1x;
+  assign out_e1y = stage3.e1y;
+  assign out_e2x = stage3.e2x;
+  assign out_e2y = stage3.e2y;
+  assign out_area = area;
+  assign out_negative = negative;
+  assign out_degenerate = degenerate;
+  assign out_g1 = g1;
+  assign out_g2 = g2;
+  assign out_id = stage3.id;
+  assign out_level = stage3.level;
+  assign out_cutoff = stage3.cutoff;
+  assign out_format = stage3.format;
+  assign out_buffer = stage3.buffer;
+
+endmodule
