@@ -92,7 +92,7 @@ Slice ports.
      - 2
      - a lane lost this cycle to a bank conflict, one bit per lane
 
-Inside the slice, ``omb_slice_if`` registers every port, holds the job FIFO, and keeps the edge registers of two job slots. ``omb_mt_step`` takes the microtriangles of the job in the oldest slot in index order and gives each lane one when it can take one, two a cycle at most. For each microtriangle it forms the discrete barycentrics from the index (interface specification, Microtriangles), the three edge offsets ck |D| or (ck + 1) |D| by shift and add of the six-bit coordinates, and the bounding box, clamped to 0 to 63. A microtriangle whose box misses the tile, or of a degenerate triangle, is sent as an empty token.
+Inside the slice, ``omb_slice_if`` registers every port, holds the job FIFO, and keeps the edge registers of two job slots. ``omb_mt_step`` takes the microtriangles of the job in the oldest slot in index order and gives each lane one when it can take one, two a cycle at most. It steps along the bird curve by addition. Neighbouring microtriangles share an edge, so each discrete barycentric changes by at most one a step, and the three edge terms N Gk - ck |D| and the corner sums a E1 + b E2 change by 0, 1 or 2 times |D|, E1 or E2 when a lane stream advances by one or two indices. Only the start values of a job need products. One shared unit forms them by shift and add, one coordinate bit a cycle over 7 cycles, while the job waits at the head of the FIFO. The bounding box follows from the corner sums and is clamped to 0 to 63. Values are held in units of 2^(6-L) so that the division by 256 N is a fixed shift. A microtriangle whose box misses the tile, or of a degenerate triangle, is sent as an empty token.
 
 Each lane walks the box in windows of ``WINDOW_TEXELS`` texels (4x4 for 16, 8x4 for 32), aligned to the window grid, in raster order. A window that an edge excludes whole is skipped. The walker tests the next two windows each cycle and issues the first one that is not excluded, so one excluded window costs no cycle. A lane starts a new microtriangle in the cycle after the last window of the previous one.
 
@@ -125,7 +125,7 @@ Bank arbitration. Both lanes present their next window in cycle 1. Two windows c
 Tile store and bank map
 -----------------------
 
-The tile store is eight ``omb_sram_2p`` banks of 128 words of 64 bits. Each word holds a 4x2 block of texels, byte ``4 v[0] + u[1:0]``. Tile buffer b uses rows 64b to 64b + 63 of every bank, and within a buffer the row is ``{u[5:4], v[5:2]}``. The bank number depends on the window size.
+The tile store is eight ``omb_sram_2p`` banks of 128 words of 64 bits. Each word holds a 4x2 block of texels, byte ``4 v[0] + u[1:0]``. Tile buffer b uses rows 64b to 64b + 63 of every bank, and within a buffer the row is ``{u[5:4], v[5:2]}``. The bank number is ``{u[3] ^ v[2], u[2], v[1]}``, which is the same function as ``{(u[3:2] + 2 v[2]) mod 4, v[1]}``. Only the window shape depends on the window size.
 
 .. list-table::
    :header-rows: 1

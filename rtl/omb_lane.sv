@@ -1,355 +1,350 @@
-// One lane: walks the windows of a microtriangle's box, reads them and classifies it.
-//
-// Edge values. For edge k the lane keeps Mk, the greatest value over the current window of
-// Vk + x alpha + y beta + pos(alpha) + pos(beta) (texel (x, y) passes edge k when that value is
-// >= 0, see omb_mt_step). A window with Mk < 0 for some k is excluded whole and never read.
-//
-// Walker (cycle 1). c1 is the current window (registers x1, y1, m1, e1 = excluded), c2 and c3 the
-// next two in raster order over the box. Each cycle the walker tests c1 and c2 and asks the bank
-// arbiter for the first that is not excluded; granted, it issues that window and moves on past
-// it and past a following excluded window. With both excluded it moves on by two. When no window
-// is left it ends the microtriangle, and it takes the next one in the same cycle. A microtriangle
-// with no window to read (empty, or all excluded) ends with a token that reads nothing.
-//
-// Pipeline after the issue: 2 row values, 3 coverage mask, 4 crossbar into the lane data
-// registers, 5 mask applied and 16 to 4 min/max, 6 4 to 1, 7 accumulation, 8 classification.
+// One lane that walks the windows of a microtriangle's box, reads them and classifies the microtriangle.
 module omb_lane #(
   parameter int WINDOW_TEXELS = 16
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  // next microtriangle from omb_mt_step
+
+  // next microtriangle
   input  logic                         in_valid,
-  input  logic [2:0][29:0]             in_m0,
-  input  logic [5:0]                   in_xlo,
-  input  logic [5:0]                   in_xhi,
-  input  logic [5:0]                   in_ylo,
-  input  logic [5:0]                   in_yhi,
-  input  logic                         in_up,
+  input  logic [2:0][29:0]             in_edge,
+  input  logic [5:0]                   in_x_low,
+  input  logic [5:0]                   in_x_high,
+  input  logic [5:0]                   in_y_low,
+  input  logic [5:0]                   in_y_high,
+  input  logic                         in_upright,
   input  logic                         in_empty,
   input  logic                         in_slot,
-  input  logic [5:0]                   in_pos,
+  input  logic [5:0]                   in_position,
   output logic                         take,
+
   // slot edge registers
-  input  logic [1:0][2:0][16:0]        slot_absa,
-  input  logic [1:0][2:0][16:0]        slot_absb,
-  input  logic [1:0][2:0]              slot_nega,
-  input  logic [1:0][2:0]              slot_negb,
-  input  logic [1:0][2:0][18:0]        slot_mul3a,
-  input  logic [1:0][2:0][19:0]        slot_mul5a,
-  input  logic [1:0][2:0][19:0]        slot_mul7a,
-  input  logic [1:0][2:0][18:0]        slot_mul3b,
-  input  logic [1:0][2:0][21:0]        slot_sxy,
+  input  logic [1:0][2:0][16:0]        slot_step_x,
+  input  logic [1:0][2:0][16:0]        slot_step_y,
+  input  logic [1:0][2:0]              slot_negative_x,
+  input  logic [1:0][2:0]              slot_negative_y,
+  input  logic [1:0][2:0][18:0]        slot_step_x3,
+  input  logic [1:0][2:0][19:0]        slot_step_x5,
+  input  logic [1:0][2:0][19:0]        slot_step_x7,
+  input  logic [1:0][2:0][18:0]        slot_step_y3,
+  input  logic [1:0][2:0][21:0]        slot_step_diagonal,
   input  logic [1:0]                   slot_buffer,
   input  logic [1:0][7:0]              slot_cutoff,
   input  logic [1:0]                   slot_format,
+
   // bank arbiter
-  output logic                         req,
-  output logic [3:0]                   req_wx,
-  output logic [3:0]                   req_wy,
-  output logic                         req_buf,
+  output logic                         request,
+  output logic [3:0]                   request_x,
+  output logic [3:0]                   request_y,
+  output logic                         request_buffer,
   input  logic                         grant,
+
   // crossbar
-  output logic [1:0]                   xsel,
-  input  logic [WINDOW_TEXELS*8-1:0]   xdata,
-  // to the packer
-  output logic                         st_valid,
-  output logic                         st_slot,
-  output logic [5:0]                   st_pos,
-  output logic [1:0]                   st_state
+  output logic [1:0]                   crossbar_select,
+  input  logic [WINDOW_TEXELS*8-1:0]   crossbar_data,
+
+  // packer
+  output logic                         state_valid,
+  output logic                         state_slot,
+  output logic [5:0]                   state_position,
+  output logic [1:0]                   state
 );
 
-  localparam int WX = (WINDOW_TEXELS == 32) ? 8 : 4;
-  localparam int LX = (WINDOW_TEXELS == 32) ? 3 : 2;
-  localparam int NT = WX * 4;                    // texels in a window
-  localparam int MB = 30;                        // edge value bits
-  localparam int RB = 23;                        // row value bits in the mask stages
-  localparam logic [MB-1:0] CAP = MB'(21'h1f_ffff);  // > (WX - 1) |alpha| + 3 |beta|
+  localparam int WINDOW_WIDTH = (WINDOW_TEXELS == 32) ? 8 : 4;
+  localparam int LOG_WIDTH = (WINDOW_TEXELS == 32) ? 3 : 2;
+  localparam int TEXELS = WINDOW_WIDTH * 4;
+  localparam int EDGE_BITS = 30;
+  localparam int ROW_BITS = 23;
+  // greater than (WINDOW_WIDTH - 1) |A| + 3 |B|, so every texel passes at or above it
+  localparam logic [EDGE_BITS-1:0] EDGE_LIMIT = EDGE_BITS'(21'h1f_ffff);
 
-  // m + (x or -x)
-  function automatic logic [MB-1:0] addstep(input logic [MB-1:0] m, input logic [MB-1:0] x,
+  // value plus or minus step
+  function automatic logic [EDGE_BITS-1:0] add_step(input logic [EDGE_BITS-1:0] m, input logic [EDGE_BITS-1:0] x,
                                             input logic neg);
-    addstep = m + (x ^ {MB{neg}}) + MB'(neg);
+    add_step = m + (x ^ {EDGE_BITS{neg}}) + EDGE_BITS'(neg);
   endfunction
 
-  function automatic logic excl(input logic [2:0][MB-1:0] m);
-    excl = m[0][MB-1] | m[1][MB-1] | m[2][MB-1];
+  function automatic logic excluded(input logic [2:0][EDGE_BITS-1:0] m);
+    excluded = m[0][EDGE_BITS-1] | m[1][EDGE_BITS-1] | m[2][EDGE_BITS-1];
   endfunction
 
-  // ---------------------------------------------------------------- walker state
-  logic               act;             // a microtriangle is loaded
-  logic               w_slot, w_up;
-  logic [5:0]         w_pos, w_xlo, w_xhi, w_ylo, w_yhi;
-  logic               v1, e1;
-  logic [3:0]         x1, y1;
-  logic [2:0][MB-1:0] m1, rowm;        // rowm: value at the first window of c1's row
+  // WALKER
+  // Edge value k of a window is the greatest value over the window of the edge function with the
+  // texel corner terms added, and a window with a negative edge value is excluded whole. Window 1
+  // is the current one and windows 2 and 3 the next two in raster order over the box. The walker
+  // asks for the first of windows 1 and 2 that is not excluded and skips a following excluded one.
+  logic               active;
+  logic               walk_slot, walk_upright;
+  logic [5:0]         walk_position, walk_x_low, walk_x_high, walk_y_low, walk_y_high;
+  logic               valid1, excluded1;
+  logic [3:0]         column1, row1;
+  logic [2:0][EDGE_BITS-1:0] edge1, row_edge1;   // row_edge1 at the first window of the row
 
-  logic [3:0] wxlo, wxhi, wylo, wyhi;
-  assign wxlo = 4'(w_xlo >> LX);
-  assign wxhi = 4'(w_xhi >> LX);
-  assign wylo = 4'(w_ylo >> 2);
-  assign wyhi = 4'(w_yhi >> 2);
+  logic [3:0] first_column, last_column, first_row, last_row;
+  assign first_column = 4'(walk_x_low >> LOG_WIDTH);
+  assign last_column = 4'(walk_x_high >> LOG_WIDTH);
+  assign first_row = 4'(walk_y_low >> 2);
+  assign last_row = 4'(walk_y_high >> 2);
 
-  // steps of the current microtriangle
-  logic [2:0][MB-1:0] a_sx, a_sx2, a_sy, a_sy2, a_sxy;
+  // steps
+  logic [2:0][EDGE_BITS-1:0] right1, right2, down1, down2, down_right;
   for (genvar k = 0; k < 3; k++) begin : g_step
-    logic          na, nb;
-    logic [MB-1:0] sx, sy, sxy;
-    assign na = slot_nega[w_slot][k] ^ ~w_up;
-    assign nb = slot_negb[w_slot][k] ^ ~w_up;
-    assign sx = MB'(slot_absa[w_slot][k]) << LX;
-    assign sy = MB'(slot_absb[w_slot][k]) << 2;
-    assign sxy = MB'($signed(slot_sxy[w_slot][k]));
-    assign a_sx[k]  = addstep(m1[k], sx, na);
-    assign a_sx2[k] = addstep(m1[k], sx << 1, na);
-    assign a_sy[k]  = addstep(rowm[k], sy, nb);
-    assign a_sy2[k] = addstep(rowm[k], sy << 1, nb);
-    assign a_sxy[k] = addstep(rowm[k], sxy, ~w_up);
+    logic          negative_x, negative_y;
+    logic [EDGE_BITS-1:0] step_right, step_down, step_diagonal;
+    assign negative_x = slot_negative_x[walk_slot][k] ^ ~walk_upright;
+    assign negative_y = slot_negative_y[walk_slot][k] ^ ~walk_upright;
+    assign step_right = EDGE_BITS'(slot_step_x[walk_slot][k]) << LOG_WIDTH;
+    assign step_down = EDGE_BITS'(slot_step_y[walk_slot][k]) << 2;
+    assign step_diagonal = EDGE_BITS'($signed(slot_step_diagonal[walk_slot][k]));
+    assign right1[k]  = add_step(edge1[k], step_right, negative_x);
+    assign right2[k] = add_step(edge1[k], step_right << 1, negative_x);
+    assign down1[k]  = add_step(row_edge1[k], step_down, negative_y);
+    assign down2[k] = add_step(row_edge1[k], step_down << 1, negative_y);
+    assign down_right[k] = add_step(row_edge1[k], step_diagonal, ~walk_upright);
   end
 
-  // c2 and c3
-  logic               v2, v3, e2, e3, c2_same_row, c3_same_row, multi_col;
-  logic [3:0]         x2, y2, x3, y3;
-  logic [2:0][MB-1:0] m2, m3, row2, row3;
+  // windows 2 and 3
+  logic               valid2, valid3, excluded2, excluded3, same_row2, same_row3, several_columns;
+  logic [3:0]         column2, row2, column3, row3;
+  logic [2:0][EDGE_BITS-1:0] edge2, edge3, row_edge2, row_edge3;
 
-  assign c2_same_row = (x1 != wxhi);
-  assign multi_col = (wxlo != wxhi);
-  assign v2 = v1 & (c2_same_row | (y1 != wyhi));
-  assign x2 = c2_same_row ? x1 + 4'd1 : wxlo;
-  assign y2 = c2_same_row ? y1 : y1 + 4'd1;
-  assign m2 = c2_same_row ? a_sx : a_sy;
-  assign row2 = c2_same_row ? rowm : a_sy;
+  assign same_row2 = (column1 != last_column);
+  assign several_columns = (first_column != last_column);
+  assign valid2 = valid1 & (same_row2 | (row1 != last_row));
+  assign column2 = same_row2 ? column1 + 4'd1 : first_column;
+  assign row2 = same_row2 ? row1 : row1 + 4'd1;
+  assign edge2 = same_row2 ? right1 : down1;
+  assign row_edge2 = same_row2 ? row_edge1 : down1;
 
   always_comb begin
-    if (c2_same_row) begin
-      c3_same_row = (x2 != wxhi);
-      v3 = v2 & (c3_same_row | (y1 != wyhi));
-      x3 = c3_same_row ? x1 + 4'd2 : wxlo;
-      y3 = c3_same_row ? y1 : y1 + 4'd1;
-      m3 = c3_same_row ? a_sx2 : a_sy;
-      row3 = c3_same_row ? rowm : a_sy;
+    if (same_row2) begin
+      same_row3 = (column2 != last_column);
+      valid3 = valid2 & (same_row3 | (row1 != last_row));
+      column3 = same_row3 ? column1 + 4'd2 : first_column;
+      row3 = same_row3 ? row1 : row1 + 4'd1;
+      edge3 = same_row3 ? right2 : down1;
+      row_edge3 = same_row3 ? row_edge1 : down1;
     end else begin
-      c3_same_row = multi_col;
-      v3 = v2 & (multi_col | (y2 != wyhi));
-      x3 = multi_col ? wxlo + 4'd1 : wxlo;
-      y3 = multi_col ? y2 : y1 + 4'd2;
-      m3 = multi_col ? a_sxy : a_sy2;
-      row3 = multi_col ? a_sy : a_sy2;
+      same_row3 = several_columns;
+      valid3 = valid2 & (several_columns | (row2 != last_row));
+      column3 = several_columns ? first_column + 4'd1 : first_column;
+      row3 = several_columns ? row2 : row1 + 4'd2;
+      edge3 = several_columns ? down_right : down2;
+      row_edge3 = several_columns ? down1 : down2;
     end
   end
 
-  assign e2 = excl(m2);
-  assign e3 = excl(m3);
+  assign excluded2 = excluded(edge2);
+  assign excluded3 = excluded(edge3);
 
   // decision
-  logic w1, w2, proceed, next_none, go2, tok_v;
-  assign w1 = act & v1 & ~e1;
-  assign w2 = act & v2 & ~e2;
-  assign req = w1 | w2;
-  assign req_wx = w1 ? x1 : x2;
-  assign req_wy = w1 ? y1 : y2;
-  assign req_buf = slot_buffer[w_slot];
-  assign proceed = act & (~req | grant);
-  assign next_none = w1 ? (~v2 | (e2 & ~v3)) : ~v3;
-  assign go2 = w1 & v2 & ~e2;
-  assign take = in_valid & (~act | (proceed & next_none));
-  assign tok_v = proceed & (req | next_none);
+  logic want1, want2, proceed, finished, issue2, token_valid;
+  assign want1 = active & valid1 & ~excluded1;
+  assign want2 = active & valid2 & ~excluded2;
+  assign request = want1 | want2;
+  assign request_x = want1 ? column1 : column2;
+  assign request_y = want1 ? row1 : row2;
+  assign request_buffer = slot_buffer[walk_slot];
+  assign proceed = active & (~request | grant);
+  assign finished = want1 ? (~valid2 | (excluded2 & ~valid3)) : ~valid3;
+  assign issue2 = want1 & valid2 & ~excluded2;
+  assign take = in_valid & (~active | (proceed & finished));
+  assign token_valid = proceed & (request | finished);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) act <= 1'b0;
-    else if (take) act <= 1'b1;
-    else if (proceed & next_none) act <= 1'b0;
+    if (!rst_n) active <= 1'b0;
+    else if (take) active <= 1'b1;
+    else if (proceed & finished) active <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      w_slot <= in_slot;
-      w_up <= in_up;
-      w_pos <= in_pos;
-      w_xlo <= in_xlo;
-      w_xhi <= in_xhi;
-      w_ylo <= in_ylo;
-      w_yhi <= in_yhi;
-      v1 <= ~in_empty;
-      e1 <= excl(in_m0);
-      x1 <= 4'(in_xlo >> LX);
-      y1 <= 4'(in_ylo >> 2);
-      m1 <= in_m0;
-      rowm <= in_m0;
-    end else if (proceed & ~next_none) begin
-      if (go2) begin
-        e1 <= 1'b0;
-        x1 <= x2;
-        y1 <= y2;
-        m1 <= m2;
-        rowm <= row2;
+      walk_slot <= in_slot;
+      walk_upright <= in_upright;
+      walk_position <= in_position;
+      walk_x_low <= in_x_low;
+      walk_x_high <= in_x_high;
+      walk_y_low <= in_y_low;
+      walk_y_high <= in_y_high;
+      valid1 <= ~in_empty;
+      excluded1 <= excluded(in_edge);
+      column1 <= 4'(in_x_low >> LOG_WIDTH);
+      row1 <= 4'(in_y_low >> 2);
+      edge1 <= in_edge;
+      row_edge1 <= in_edge;
+    end else if (proceed & ~finished) begin
+      if (issue2) begin
+        excluded1 <= 1'b0;
+        column1 <= column2;
+        row1 <= row2;
+        edge1 <= edge2;
+        row_edge1 <= row_edge2;
       end else begin
-        e1 <= e3;
-        x1 <= x3;
-        y1 <= y3;
-        m1 <= m3;
-        rowm <= row3;
+        excluded1 <= excluded3;
+        column1 <= column3;
+        row1 <= row3;
+        edge1 <= edge3;
+        row_edge1 <= row_edge3;
       end
     end
   end
 
-  // ---------------------------------------------------------------- cycle 1 -> p1
-  logic               p1_v, p1_last, p1_nowin, p1_slot, p1_up;
-  logic [5:0]         p1_pos;
-  logic [1:0]         p1_grp;
-  logic [2:0][MB-1:0] p1_m;
-  logic [WX-1:0]      p1_col;
-  logic [3:0]         p1_row;
+  // CYCLE 1
+  logic               stage1_valid, stage1_last, stage1_no_window, stage1_slot, stage1_upright;
+  logic [5:0]         stage1_position;
+  logic [1:0]         stage1_group;
+  logic [2:0][EDGE_BITS-1:0] stage1_edge;
+  logic [WINDOW_WIDTH-1:0]      stage1_column_mask;
+  logic [3:0]         stage1_row_mask;
 
-  logic [WX-1:0] col_d;
-  logic [3:0]    row_d;
+  logic [WINDOW_WIDTH-1:0] column_mask_next;
+  logic [3:0]    row_mask_next;
   /* verilator lint_off CMPCONST */
   /* verilator lint_off UNSIGNED */
-  for (genvar i = 0; i < WX; i++) begin : g_colmask
-    assign col_d[i] = (req_wx != wxlo || LX'(i) >= w_xlo[LX-1:0])
-                   && (req_wx != wxhi || LX'(i) <= w_xhi[LX-1:0]);
+  for (genvar i = 0; i < WINDOW_WIDTH; i++) begin : g_colmask
+    assign column_mask_next[i] = (request_x != first_column || LOG_WIDTH'(i) >= walk_x_low[LOG_WIDTH-1:0])
+                   && (request_x != last_column || LOG_WIDTH'(i) <= walk_x_high[LOG_WIDTH-1:0]);
   end
   for (genvar j = 0; j < 4; j++) begin : g_rowmask
-    assign row_d[j] = (req_wy != wylo || 2'(j) >= w_ylo[1:0])
-                   && (req_wy != wyhi || 2'(j) <= w_yhi[1:0]);
+    assign row_mask_next[j] = (request_y != first_row || 2'(j) >= walk_y_low[1:0])
+                   && (request_y != last_row || 2'(j) <= walk_y_high[1:0]);
   end
   /* verilator lint_on UNSIGNED */
   /* verilator lint_on CMPCONST */
 
   always_ff @(posedge clk) begin
-    if (!rst_n) p1_v <= 1'b0;
-    else        p1_v <= tok_v;
+    if (!rst_n) stage1_valid <= 1'b0;
+    else        stage1_valid <= token_valid;
   end
 
   always_ff @(posedge clk) begin
-    p1_last <= next_none;
-    p1_nowin <= ~req;
-    p1_slot <= w_slot;
-    p1_up <= w_up;
-    p1_pos <= w_pos;
-    p1_grp <= (WX == 8) ? {1'b0, req_wx[0] ^ req_wy[0]} : {req_wx[1] ^ req_wy[0], req_wx[0]};
-    p1_m <= w1 ? m1 : m2;
-    p1_col <= col_d;
-    p1_row <= row_d;
+    stage1_last <= finished;
+    stage1_no_window <= ~request;
+    stage1_slot <= walk_slot;
+    stage1_upright <= walk_upright;
+    stage1_position <= walk_position;
+    stage1_group <= (WINDOW_WIDTH == 8) ? {1'b0, request_x[0] ^ request_y[0]} : {request_x[1] ^ request_y[0], request_x[0]};
+    stage1_edge <= want1 ? edge1 : edge2;
+    stage1_column_mask <= column_mask_next;
+    stage1_row_mask <= row_mask_next;
   end
 
-  // ---------------------------------------------------------------- cycle 2: row values
-  // texel (i, j) of the window passes edge k when Mk - dxk(i) - dyk(j) >= 0, with
-  // dx(i) = (WX - 1 - i) |alpha| for alpha > 0 and i |alpha| otherwise, dy(j) likewise.
-  // M is clamped to CAP first: at or above it every texel of the window passes.
-  logic               p2_v, p2_last, p2_nowin, p2_slot, p2_up;
-  logic [5:0]         p2_pos;
-  logic [1:0]         p2_grp;
-  logic [WX-1:0]      p2_col;
-  logic [3:0]         p2_row;
-  logic [2:0][3:0][RB-1:0] p2_r;
+  // CYCLE 2 ROW VALUES
+  // Texel (i, j) passes edge k when the edge value less dx(i) and dy(j) is not negative, with
+  // dx(i) = (WINDOW_WIDTH - 1 - i) |A| for a positive A and i |A| otherwise, and dy(j) likewise.
+  logic               stage2_valid, stage2_last, stage2_no_window, stage2_slot, stage2_upright;
+  logic [5:0]         stage2_position;
+  logic [1:0]         stage2_group;
+  logic [WINDOW_WIDTH-1:0]      stage2_column_mask;
+  logic [3:0]         stage2_row_mask;
+  logic [2:0][3:0][ROW_BITS-1:0] stage2_row_value;
 
-  logic [2:0][3:0][RB-1:0] r_d;
+  logic [2:0][3:0][ROW_BITS-1:0] row_value_next;
   for (genvar k = 0; k < 3; k++) begin : g_rowval
-    logic          nb;
-    logic [RB-1:0] mc;
-    logic [3:0][RB-1:0] mulb;
-    assign nb = slot_negb[p1_slot][k] ^ ~p1_up;
-    assign mc = (p1_m[k] >= CAP) ? RB'(CAP) : RB'(p1_m[k]);
-    assign mulb[0] = '0;
-    assign mulb[1] = RB'(slot_absb[p1_slot][k]);
-    assign mulb[2] = RB'(slot_absb[p1_slot][k]) << 1;
-    assign mulb[3] = RB'(slot_mul3b[p1_slot][k]);
+    logic          negative_y;
+    logic [ROW_BITS-1:0] clamped;
+    logic [3:0][ROW_BITS-1:0] multiple_y;
+    assign negative_y = slot_negative_y[stage1_slot][k] ^ ~stage1_upright;
+    assign clamped = (stage1_edge[k] >= EDGE_LIMIT) ? ROW_BITS'(EDGE_LIMIT) : ROW_BITS'(stage1_edge[k]);
+    assign multiple_y[0] = '0;
+    assign multiple_y[1] = ROW_BITS'(slot_step_y[stage1_slot][k]);
+    assign multiple_y[2] = ROW_BITS'(slot_step_y[stage1_slot][k]) << 1;
+    assign multiple_y[3] = ROW_BITS'(slot_step_y3[stage1_slot][k]);
     for (genvar j = 0; j < 4; j++) begin : g_row
-      assign r_d[k][j] = mc - (nb ? mulb[j] : mulb[3-j]);
+      assign row_value_next[k][j] = clamped - (negative_y ? multiple_y[j] : multiple_y[3-j]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) p2_v <= 1'b0;
-    else        p2_v <= p1_v;
+    if (!rst_n) stage2_valid <= 1'b0;
+    else        stage2_valid <= stage1_valid;
   end
 
   always_ff @(posedge clk) begin
-    p2_last <= p1_last;
-    p2_nowin <= p1_nowin;
-    p2_slot <= p1_slot;
-    p2_up <= p1_up;
-    p2_pos <= p1_pos;
-    p2_grp <= p1_grp;
-    p2_col <= p1_col;
-    p2_row <= p1_row;
-    p2_r <= r_d;
+    stage2_last <= stage1_last;
+    stage2_no_window <= stage1_no_window;
+    stage2_slot <= stage1_slot;
+    stage2_upright <= stage1_upright;
+    stage2_position <= stage1_position;
+    stage2_group <= stage1_group;
+    stage2_column_mask <= stage1_column_mask;
+    stage2_row_mask <= stage1_row_mask;
+    stage2_row_value <= row_value_next;
   end
 
-  // ---------------------------------------------------------------- cycle 3: coverage mask
-  logic               p3_v, p3_last, p3_slot;
-  logic [5:0]         p3_pos;
-  logic [1:0]         p3_grp;
-  logic [NT-1:0]      p3_mask;
+  // CYCLE 3 COVERAGE MASK
+  logic               stage3_valid, stage3_last, stage3_slot;
+  logic [5:0]         stage3_position;
+  logic [1:0]         stage3_group;
+  logic [TEXELS-1:0]      stage3_mask;
 
-  logic [2:0][NT-1:0] pass;
+  logic [2:0][TEXELS-1:0] passes;
   for (genvar k = 0; k < 3; k++) begin : g_pass
-    logic          na;
-    logic [7:0][RB-1:0] mula;
-    assign na = slot_nega[p2_slot][k] ^ ~p2_up;
-    assign mula[0] = '0;
-    assign mula[1] = RB'(slot_absa[p2_slot][k]);
-    assign mula[2] = RB'(slot_absa[p2_slot][k]) << 1;
-    assign mula[3] = RB'(slot_mul3a[p2_slot][k]);
-    assign mula[4] = RB'(slot_absa[p2_slot][k]) << 2;
-    assign mula[5] = RB'(slot_mul5a[p2_slot][k]);
-    assign mula[6] = RB'(slot_mul3a[p2_slot][k]) << 1;
-    assign mula[7] = RB'(slot_mul7a[p2_slot][k]);
+    logic          negative_x;
+    logic [7:0][ROW_BITS-1:0] multiple_x;
+    assign negative_x = slot_negative_x[stage2_slot][k] ^ ~stage2_upright;
+    assign multiple_x[0] = '0;
+    assign multiple_x[1] = ROW_BITS'(slot_step_x[stage2_slot][k]);
+    assign multiple_x[2] = ROW_BITS'(slot_step_x[stage2_slot][k]) << 1;
+    assign multiple_x[3] = ROW_BITS'(slot_step_x3[stage2_slot][k]);
+    assign multiple_x[4] = ROW_BITS'(slot_step_x[stage2_slot][k]) << 2;
+    assign multiple_x[5] = ROW_BITS'(slot_step_x5[stage2_slot][k]);
+    assign multiple_x[6] = ROW_BITS'(slot_step_x3[stage2_slot][k]) << 1;
+    assign multiple_x[7] = ROW_BITS'(slot_step_x7[stage2_slot][k]);
     for (genvar j = 0; j < 4; j++) begin : g_j
-      for (genvar i = 0; i < WX; i++) begin : g_i
-        assign pass[k][j*WX+i] = $signed(p2_r[k][j]) >= $signed(na ? mula[i] : mula[WX-1-i]);
+      for (genvar i = 0; i < WINDOW_WIDTH; i++) begin : g_i
+        assign passes[k][j*WINDOW_WIDTH+i] = $signed(stage2_row_value[k][j]) >= $signed(negative_x ? multiple_x[i] : multiple_x[WINDOW_WIDTH-1-i]);
       end
     end
   end
 
-  logic [NT-1:0] mask_d;
+  logic [TEXELS-1:0] mask_next;
   for (genvar j = 0; j < 4; j++) begin : g_mj
-    for (genvar i = 0; i < WX; i++) begin : g_mi
-      assign mask_d[j*WX+i] = pass[0][j*WX+i] & pass[1][j*WX+i] & pass[2][j*WX+i]
-                            & p2_col[i] & p2_row[j] & ~p2_nowin;
+    for (genvar i = 0; i < WINDOW_WIDTH; i++) begin : g_mi
+      assign mask_next[j*WINDOW_WIDTH+i] = passes[0][j*WINDOW_WIDTH+i] & passes[1][j*WINDOW_WIDTH+i] & passes[2][j*WINDOW_WIDTH+i]
+                            & stage2_column_mask[i] & stage2_row_mask[j] & ~stage2_no_window;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) p3_v <= 1'b0;
-    else        p3_v <= p2_v;
+    if (!rst_n) stage3_valid <= 1'b0;
+    else        stage3_valid <= stage2_valid;
   end
 
   always_ff @(posedge clk) begin
-    p3_last <= p2_last;
-    p3_slot <= p2_slot;
-    p3_pos <= p2_pos;
-    p3_grp <= p2_grp;
-    p3_mask <= mask_d;
+    stage3_last <= stage2_last;
+    stage3_slot <= stage2_slot;
+    stage3_position <= stage2_position;
+    stage3_group <= stage2_group;
+    stage3_mask <= mask_next;
   end
 
-  // ---------------------------------------------------------------- cycle 4: crossbar
-  logic               p4_v, p4_last, p4_slot;
-  logic [5:0]         p4_pos;
-  logic [NT-1:0]      p4_mask;
-  logic [NT*8-1:0]    p4_data;
+  // CYCLE 4 CROSSBAR
+  logic               stage4_valid, stage4_last, stage4_slot;
+  logic [5:0]         stage4_position;
+  logic [TEXELS-1:0]      stage4_mask;
+  logic [TEXELS*8-1:0]    stage4_data;
 
-  assign xsel = p3_grp;
+  assign crossbar_select = stage3_group;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) p4_v <= 1'b0;
-    else        p4_v <= p3_v;
+    if (!rst_n) stage4_valid <= 1'b0;
+    else        stage4_valid <= stage3_valid;
   end
 
   always_ff @(posedge clk) begin
-    p4_last <= p3_last;
-    p4_slot <= p3_slot;
-    p4_pos <= p3_pos;
-    p4_mask <= p3_mask;
-    p4_data <= xdata;
+    stage4_last <= stage3_last;
+    stage4_slot <= stage3_slot;
+    stage4_position <= stage3_position;
+    stage4_mask <= stage3_mask;
+    stage4_data <= crossbar_data;
   end
 
-  // ---------------------------------------------------------------- cycle 5: mask, 16 to 4
-  localparam int NG = NT / 4;
-  logic               p5_v, p5_last, p5_slot, p5_any;
-  logic [5:0]         p5_pos;
-  logic [NG-1:0][7:0] p5_mn, p5_mx;
+  // CYCLE 5 MASK AND FIRST REDUCTION
+  localparam int GROUPS = TEXELS / 4;
+  logic               stage5_valid, stage5_last, stage5_slot, stage5_any;
+  logic [5:0]         stage5_position;
+  logic [GROUPS-1:0][7:0] stage5_min, stage5_max;
 
   function automatic logic [7:0] min8(input logic [7:0] a, input logic [7:0] b);
     min8 = (a < b) ? a : b;
@@ -358,119 +353,119 @@ module omb_lane #(
     max8 = (a > b) ? a : b;
   endfunction
 
-  logic [NG-1:0][7:0] mn4_d, mx4_d;
-  for (genvar g = 0; g < NG; g++) begin : g_red4
-    logic [3:0][7:0] vmn, vmx;
+  logic [GROUPS-1:0][7:0] min4_next, max4_next;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_red4
+    logic [3:0][7:0] masked_min, masked_max;
     for (genvar t = 0; t < 4; t++) begin : g_t
-      assign vmn[t] = p4_mask[4*g+t] ? p4_data[(4*g+t)*8 +: 8] : 8'hff;
-      assign vmx[t] = p4_mask[4*g+t] ? p4_data[(4*g+t)*8 +: 8] : 8'h00;
+      assign masked_min[t] = stage4_mask[4*g+t] ? stage4_data[(4*g+t)*8 +: 8] : 8'hff;
+      assign masked_max[t] = stage4_mask[4*g+t] ? stage4_data[(4*g+t)*8 +: 8] : 8'h00;
     end
-    assign mn4_d[g] = min8(min8(vmn[0], vmn[1]), min8(vmn[2], vmn[3]));
-    assign mx4_d[g] = max8(max8(vmx[0], vmx[1]), max8(vmx[2], vmx[3]));
+    assign min4_next[g] = min8(min8(masked_min[0], masked_min[1]), min8(masked_min[2], masked_min[3]));
+    assign max4_next[g] = max8(max8(masked_max[0], masked_max[1]), max8(masked_max[2], masked_max[3]));
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) p5_v <= 1'b0;
-    else        p5_v <= p4_v;
+    if (!rst_n) stage5_valid <= 1'b0;
+    else        stage5_valid <= stage4_valid;
   end
 
   always_ff @(posedge clk) begin
-    p5_last <= p4_last;
-    p5_slot <= p4_slot;
-    p5_pos <= p4_pos;
-    p5_any <= |p4_mask;
-    p5_mn <= mn4_d;
-    p5_mx <= mx4_d;
+    stage5_last <= stage4_last;
+    stage5_slot <= stage4_slot;
+    stage5_position <= stage4_position;
+    stage5_any <= |stage4_mask;
+    stage5_min <= min4_next;
+    stage5_max <= max4_next;
   end
 
-  // ---------------------------------------------------------------- cycle 6: 4 to 1
-  logic       p6_v, p6_last, p6_slot, p6_any;
-  logic [5:0] p6_pos;
-  logic [7:0] p6_mn, p6_mx;
-  logic [7:0] mn_d, mx_d;
+  // CYCLE 6 SECOND REDUCTION
+  logic       stage6_valid, stage6_last, stage6_slot, stage6_any;
+  logic [5:0] stage6_position;
+  logic [7:0] stage6_min, stage6_max;
+  logic [7:0] min_next, max_next;
 
-  if (NG == 4) begin : g_red1_4
-    assign mn_d = min8(min8(p5_mn[0], p5_mn[1]), min8(p5_mn[2], p5_mn[3]));
-    assign mx_d = max8(max8(p5_mx[0], p5_mx[1]), max8(p5_mx[2], p5_mx[3]));
+  if (GROUPS == 4) begin : g_red1_4
+    assign min_next = min8(min8(stage5_min[0], stage5_min[1]), min8(stage5_min[2], stage5_min[3]));
+    assign max_next = max8(max8(stage5_max[0], stage5_max[1]), max8(stage5_max[2], stage5_max[3]));
   end else begin : g_red1_8
-    assign mn_d = min8(min8(min8(p5_mn[0], p5_mn[1]), min8(p5_mn[2], p5_mn[3])),
-                       min8(min8(p5_mn[4], p5_mn[5]), min8(p5_mn[6], p5_mn[7])));
-    assign mx_d = max8(max8(max8(p5_mx[0], p5_mx[1]), max8(p5_mx[2], p5_mx[3])),
-                       max8(max8(p5_mx[4], p5_mx[5]), max8(p5_mx[6], p5_mx[7])));
+    assign min_next = min8(min8(min8(stage5_min[0], stage5_min[1]), min8(stage5_min[2], stage5_min[3])),
+                       min8(min8(stage5_min[4], stage5_min[5]), min8(stage5_min[6], stage5_min[7])));
+    assign max_next = max8(max8(max8(stage5_max[0], stage5_max[1]), max8(stage5_max[2], stage5_max[3])),
+                       max8(max8(stage5_max[4], stage5_max[5]), max8(stage5_max[6], stage5_max[7])));
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) p6_v <= 1'b0;
-    else        p6_v <= p5_v;
+    if (!rst_n) stage6_valid <= 1'b0;
+    else        stage6_valid <= stage5_valid;
   end
 
   always_ff @(posedge clk) begin
-    p6_last <= p5_last;
-    p6_slot <= p5_slot;
-    p6_pos <= p5_pos;
-    p6_any <= p5_any;
-    p6_mn <= mn_d;
-    p6_mx <= mx_d;
+    stage6_last <= stage5_last;
+    stage6_slot <= stage5_slot;
+    stage6_position <= stage5_position;
+    stage6_any <= stage5_any;
+    stage6_min <= min_next;
+    stage6_max <= max_next;
   end
 
-  // ---------------------------------------------------------------- cycle 7: accumulation
-  logic       acc_any;
-  logic [7:0] acc_mn, acc_mx;
-  logic       p7_v, p7_slot, p7_any;
-  logic [5:0] p7_pos;
-  logic [7:0] p7_mn, p7_mx;
-  logic [7:0] cmn, cmx;
+  // CYCLE 7 ACCUMULATION
+  logic       any_covered;
+  logic [7:0] running_min, running_max;
+  logic       stage7_valid, stage7_slot, stage7_any;
+  logic [5:0] stage7_position;
+  logic [7:0] stage7_min, stage7_max;
+  logic [7:0] combined_min, combined_max;
 
-  assign cmn = min8(acc_mn, p6_mn);
-  assign cmx = max8(acc_mx, p6_mx);
+  assign combined_min = min8(running_min, stage6_min);
+  assign combined_max = max8(running_max, stage6_max);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_any <= 1'b0;
-      acc_mn <= 8'hff;
-      acc_mx <= 8'h00;
-      p7_v <= 1'b0;
+      any_covered <= 1'b0;
+      running_min <= 8'hff;
+      running_max <= 8'h00;
+      stage7_valid <= 1'b0;
     end else begin
-      p7_v <= p6_v & p6_last;
-      if (p6_v) begin
-        acc_any <= p6_last ? 1'b0 : (acc_any | p6_any);
-        acc_mn <= p6_last ? 8'hff : cmn;
-        acc_mx <= p6_last ? 8'h00 : cmx;
+      stage7_valid <= stage6_valid & stage6_last;
+      if (stage6_valid) begin
+        any_covered <= stage6_last ? 1'b0 : (any_covered | stage6_any);
+        running_min <= stage6_last ? 8'hff : combined_min;
+        running_max <= stage6_last ? 8'h00 : combined_max;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    p7_slot <= p6_slot;
-    p7_pos <= p6_pos;
-    p7_any <= acc_any | p6_any;
-    p7_mn <= cmn;
-    p7_mx <= cmx;
+    stage7_slot <= stage6_slot;
+    stage7_position <= stage6_position;
+    stage7_any <= any_covered | stage6_any;
+    stage7_min <= combined_min;
+    stage7_max <= combined_max;
   end
 
-  // ---------------------------------------------------------------- cycle 8: classification
-  logic [1:0] state_d;
+  // CYCLE 8 CLASSIFICATION
+  logic [1:0] state_next;
   always_comb begin
-    logic [7:0] cut;
-    logic       fmt;
-    cut = slot_cutoff[p7_slot];
-    fmt = slot_format[p7_slot];
-    if (!p7_any)                                state_d = fmt ? 2'd3 : 2'd1;
-    else if (p7_mn >= cut)                      state_d = 2'd1;
-    else if (p7_mx < cut)                       state_d = 2'd0;
-    else if (9'(p7_mn) + 9'(p7_mx) >= {cut, 1'b0}) state_d = fmt ? 2'd3 : 2'd1;
-    else                                        state_d = fmt ? 2'd2 : 2'd1;
+    logic [7:0] cutoff;
+    logic       format;
+    cutoff = slot_cutoff[stage7_slot];
+    format = slot_format[stage7_slot];
+    if (!stage7_any)                                state_next = format ? 2'd3 : 2'd1;
+    else if (stage7_min >= cutoff)                      state_next = 2'd1;
+    else if (stage7_max < cutoff)                       state_next = 2'd0;
+    else if (9'(stage7_min) + 9'(stage7_max) >= {cutoff, 1'b0}) state_next = format ? 2'd3 : 2'd1;
+    else                                        state_next = format ? 2'd2 : 2'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) st_valid <= 1'b0;
-    else        st_valid <= p7_v;
+    if (!rst_n) state_valid <= 1'b0;
+    else        state_valid <= stage7_valid;
   end
 
   always_ff @(posedge clk) begin
-    st_slot <= p7_slot;
-    st_pos <= p7_pos;
-    st_state <= state_d;
+    state_slot <= stage7_slot;
+    state_position <= stage7_position;
+    state <= state_next;
   end
 
 endmodule

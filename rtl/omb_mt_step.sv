@@ -1,368 +1,553 @@
-// Microtriangle stepper. Takes the microtriangles of the oldest job slot in index order and gives
-// each lane one when that lane's stream can take one, two a cycle at most. Each lane has its own
-// stream of five stages, which stall together when the lane's output is full (clock gated):
-//   S0  slot and position j (index first + j)
-//   S1  bird curve: discrete barycentrics a, b, c, upright; c'k = ck (upright) or ck + 1 (inverted)
-//   S2  Ok = c'k |D| and a e1 + b e2 per axis, shift and add
-//   S3  Tk = N Gk(0,0) - Ok (upright) or Ok - N Gk(0,0) (inverted), Vk = floor(Tk / (256 N));
-//       box: floor of the corner extremes in texels, clamped to 0..63, empty token when outside
-//   S4  M0k = Vk + WX pos(alpha) + 4 pos(beta) + xw alpha + yw beta, the greatest value over the
-//       first window (xw, yw) of the edge function Vk + x alpha + y beta, alpha = +-Ak, beta = +-Bk
-//       (minus for inverted); a texel (x, y) passes edge k when Vk + x alpha + y beta
-//       + pos(alpha) + pos(beta) >= 0, which is the exact corner test of the interface
-//       specification divided by 256 N and floored (all steps are multiples of 256 N).
-//   out a skid register, so that the stall of the stream is a register.
+// Microtriangle stepper that gives each lane the next microtriangle of the oldest job in index order.
 module omb_mt_step #(
   parameter int WINDOW_TEXELS = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  // job slots
-  input  logic [1:0]            slot_new,
-  input  logic [1:0][2:0][41:0] slot_ng,
-  input  logic [1:0][33:0]      slot_area,
-  input  logic [1:0][2:0]       slot_lvl,
-  input  logic [1:0][16:0]      slot_e1x,
-  input  logic [1:0][16:0]      slot_e1y,
-  input  logic [1:0][16:0]      slot_e2x,
-  input  logic [1:0][16:0]      slot_e2y,
-  input  logic [1:0][3:0][24:0] slot_bx,
-  input  logic [1:0][3:0][24:0] slot_by,
-  input  logic [1:0][2:0][16:0] slot_absa,
-  input  logic [1:0][2:0][16:0] slot_absb,
-  input  logic [1:0][2:0]       slot_nega,
-  input  logic [1:0][2:0]       slot_negb,
-  input  logic [1:0]            slot_degen,
+
+  // job at the head of the FIFO
+  input  logic                  head_valid,
+  input  logic [2:0][41:0]      head_scaled_weight,  // 64 Gk(0, 0)
+  input  logic [39:0]           head_area,        // |D| 2^(6 - L)
+  input  logic [11:0]           head_first,
+  input  logic [2:0]            head_level,
+  input  logic [22:0]           head_e1x,
+  input  logic [22:0]           head_e1y,
+  input  logic [22:0]           head_e2x,
+  input  logic [22:0]           head_e2y,
+  output logic                  start_ready,
+  input  logic [1:0]            slot_load,
+
+  // slot edge registers
+  input  logic [1:0][39:0]      slot_area,
+  input  logic [1:0][2:0]       slot_level,
+  input  logic [1:0][22:0]      slot_e1x,
+  input  logic [1:0][22:0]      slot_e1y,
+  input  logic [1:0][22:0]      slot_e2x,
+  input  logic [1:0][22:0]      slot_e2y,
+  input  logic [1:0][3:0][24:0] slot_box_x,
+  input  logic [1:0][3:0][24:0] slot_box_y,
+  input  logic [1:0][2:0][16:0] slot_step_x,
+  input  logic [1:0][2:0][16:0] slot_step_y,
+  input  logic [1:0][2:0][18:0] slot_step_x3,
+  input  logic [1:0][2:0][18:0] slot_step_y3,
+  input  logic [1:0][2:0]       slot_negative_x,
+  input  logic [1:0][2:0]       slot_negative_y,
+  input  logic [1:0]            slot_degenerate,
   input  logic [1:0][6:0]       slot_count,
   input  logic [1:0][11:0]      slot_first,
+
   // one microtriangle per lane
   output logic [1:0]            out_valid,
   input  logic [1:0]            out_take,
-  output logic [1:0][2:0][29:0] out_m0,
-  output logic [1:0][5:0]       out_xlo,
-  output logic [1:0][5:0]       out_xhi,
-  output logic [1:0][5:0]       out_ylo,
-  output logic [1:0][5:0]       out_yhi,
-  output logic [1:0]            out_up,
+  output logic [1:0][2:0][29:0] out_edge,
+  output logic [1:0][5:0]       out_x_low,
+  output logic [1:0][5:0]       out_x_high,
+  output logic [1:0][5:0]       out_y_low,
+  output logic [1:0][5:0]       out_y_high,
+  output logic [1:0]            out_upright,
   output logic [1:0]            out_empty,
   output logic [1:0]            out_slot,
-  output logic [1:0][5:0]       out_pos
+  output logic [1:0][5:0]       out_position
 );
 
-  localparam int LX = (WINDOW_TEXELS == 32) ? 3 : 2;
-  localparam int MB = 30;
+  localparam int LOG_WIDTH = (WINDOW_TEXELS == 32) ? 3 : 2;
+  localparam int EDGE_BITS = 30;
+  localparam int RANGE_BITS = 42;
+  localparam int SUM_BITS = 25;
 
-  // ---------------------------------------------------------------- allocation
-  logic       cur;          // slot being stepped
-  logic [1:0] pend;         // slot holds a job with microtriangles not yet given out
-  logic [5:0] jptr;         // next position in the job of slot cur
-  logic [1:0] adv;          // stream l advances this cycle
-  logic [1:0] give;
-  logic [1:0] give_slot;
-  logic [1:0][5:0] give_j;
-  logic       cur_d;
-  logic [1:0] pend_d;
-  logic [5:0] jptr_d;
+  // Low three bits of the coordinates of one microtriangle. Neighbours along the curve differ by at
+  // most one a coordinate, so two steps differ by at most two and three bits give the difference.
+  typedef struct packed {
+    logic            upright;
+    logic [2:0]      a;
+    logic [2:0]      b;
+    logic [2:0][2:0] scale;  // c0', c1', c2'
+  } coord_t;
 
-  always_comb begin
-    logic       c;
-    logic [1:0] p;
-    logic [5:0] j;
-    c = cur;
-    p = pend;
-    j = jptr;
-    for (int l = 0; l < 2; l++) begin
-      give[l] = adv[l] & p[c];
-      give_slot[l] = c;
-      give_j[l] = j;
-      if (give[l]) begin
-        if (7'(j) == slot_count[c] - 7'd1) begin
-          p[c] = 1'b0;
-          if (p[~c]) c = ~c;
-          j = '0;
-        end else begin
-          j = j + 6'd1;
-        end
-      end
-    end
-    p = p | slot_new;
-    if (!p[c] && p[~c]) begin
-      c = ~c;
-      j = '0;
-    end
-    cur_d = c;
-    pend_d = p;
-    jptr_d = j;
-  end
+  // Stepped values of one microtriangle in units of 2^(6 - L). Range k is N Gk(0, 0) - ck' |D|,
+  // with ck' the coordinate plus one for an inverted microtriangle. The sums are a e1 + b e2.
+  typedef struct packed {
+    logic [2:0][RANGE_BITS-1:0] range;
+    logic [SUM_BITS-1:0]        sum_x;
+    logic [SUM_BITS-1:0]        sum_y;
+  } value_t;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cur <= 1'b0;
-      pend <= '0;
-      jptr <= '0;
-    end else begin
-      cur <= cur_d;
-      pend <= pend_d;
-      jptr <= jptr_d;
-    end
-  end
-
-  // ---------------------------------------------------------------- bird curve
-  function automatic logic [5:0] pxor6(input logic [5:0] x);
-    for (int i = 0; i < 6; i++) pxor6[i] = ^(x >> i);
+  // BIRD CURVE
+  function automatic logic [5:0] prefix_xor(input logic [5:0] x);
+    for (int i = 0; i < 6; i++) prefix_xor[i] = ^(x >> i);
   endfunction
 
   // returns {upright, c, b, a}
-  function automatic logic [18:0] bird(input logic [11:0] k, input logic [2:0] l);
-    logic [5:0] b0, b1, fx, fy, t, a, b, c, msk;
+  function automatic logic [18:0] bird(input logic [11:0] index, input logic [2:0] level);
+    logic [5:0] even_bits, odd_bits, flip_x, flip_y, turn, a, b, c, mask;
     for (int i = 0; i < 6; i++) begin
-      b0[i] = k[2*i];
-      b1[i] = k[2*i+1];
+      even_bits[i] = index[2*i];
+      odd_bits[i] = index[2*i+1];
     end
-    fx = pxor6(b0);
-    fy = pxor6(b0 & ~b1);
-    t = fy ^ b1;
-    a = (fx & ~t) | (b0 & ~t) | (~b0 & ~fx & t);
-    b = fy ^ b0;
-    c = (~fx & ~t) | (b0 & ~t) | (~b0 & fx & t);
-    msk = 6'((7'd1 << l) - 7'd1);
-    a = a & msk;
-    b = b & msk;
-    c = c & msk;
-    bird = {(l == 3'd0) | (a[0] ^ b[0] ^ c[0]), c, b, a};
+    flip_x = prefix_xor(even_bits);
+    flip_y = prefix_xor(even_bits & ~odd_bits);
+    turn = flip_y ^ odd_bits;
+    a = (flip_x & ~turn) | (even_bits & ~turn) | (~even_bits & ~flip_x & turn);
+    b = flip_y ^ even_bits;
+    c = (~flip_x & ~turn) | (even_bits & ~turn) | (~even_bits & flip_x & turn);
+    mask = 6'((7'd1 << level) - 7'd1);
+    a = a & mask;
+    b = b & mask;
+    c = c & mask;
+    bird = {(level == 3'd0) | (a[0] ^ b[0] ^ c[0]), c, b, a};
   endfunction
 
-  // ---------------------------------------------------------------- streams
+  function automatic coord_t coord_of(input logic [18:0] point);
+    logic inverted;
+    inverted = ~point[18];
+    coord_of.upright = point[18];
+    coord_of.a = 3'(point[5:0]);
+    coord_of.b = 3'(point[11:6]);
+    coord_of.scale[0] = 3'(point[17:12] + {5'd0, inverted});
+    coord_of.scale[1] = 3'(point[5:0] + {5'd0, inverted});
+    coord_of.scale[2] = 3'(point[11:6] + {5'd0, inverted});
+  endfunction
+
+  // base less d |D| for a coordinate difference d of -2 to 2
+  function automatic logic [RANGE_BITS-1:0] add_range(input logic [RANGE_BITS-1:0] base,
+                                                      input logic [39:0] area,
+                                                      input logic [2:0] difference);
+    logic [RANGE_BITS-1:0] magnitude;
+    logic                  subtract;
+    subtract = ~difference[2] & (difference != 3'd0);
+    case (difference)
+      3'd1, 3'd7: magnitude = RANGE_BITS'(area);
+      3'd2, 3'd6: magnitude = RANGE_BITS'(area) << 1;
+      default:    magnitude = '0;
+    endcase
+    add_range = base + (magnitude ^ {RANGE_BITS{subtract}}) + RANGE_BITS'(subtract);
+  endfunction
+
+  // d times an edge component
+  function automatic logic [SUM_BITS-1:0] scaled_edge(input logic [22:0] edge_value,
+                                                      input logic [2:0] difference);
+    logic signed [SUM_BITS-1:0] value;
+    value = SUM_BITS'($signed(edge_value));
+    case (difference)
+      3'd1:    scaled_edge = value;
+      3'd2:    scaled_edge = value <<< 1;
+      3'd7:    scaled_edge = -value;
+      3'd6:    scaled_edge = -(value <<< 1);
+      default: scaled_edge = '0;
+    endcase
+  endfunction
+
+  // value of the microtriangle at coordinates to, stepped from the one at from
+  function automatic value_t step_value(input value_t base,
+                                        input logic [14:0] from,
+                                        input logic [14:0] to,
+                                        input logic [39:0] area,
+                                        input logic [22:0] e1x, input logic [22:0] e1y,
+                                        input logic [22:0] e2x, input logic [22:0] e2y);
+    logic [2:0] step_a, step_b;
+    step_a = to[14:12] - from[14:12];
+    step_b = to[11:9] - from[11:9];
+    for (int k = 0; k < 3; k++) begin
+      step_value.range[k] = add_range(base.range[k], area, to[3*k +: 3] - from[3*k +: 3]);
+    end
+    step_value.sum_x = base.sum_x + scaled_edge(e1x, step_a) + scaled_edge(e2x, step_b);
+    step_value.sum_y = base.sum_y + scaled_edge(e1y, step_a) + scaled_edge(e2y, step_b);
+  endfunction
+
+  // START VALUES
+  // The values at the first microtriangle of the job at the FIFO head are formed by shift and add
+  // over seven cycles, one bit of the coordinates a cycle, while the job waits for a slot. The job
+  // is loaded only when they are ready, and the next job is started when the stepper has taken them.
+  logic         start_busy;
+  logic         start_loaded;   // values belong to the job in start_slot
+  logic         start_slot;
+  logic [2:0]   start_bit;
+  logic [40:0]  start_area;     // |D| shifted to the current bit
+  logic [5:0]   first_a, first_b;
+  logic [2:0][6:0] first_scale;
+  value_t       start_value;
+  coord_t [3:0] start_coord;    // first four microtriangles of the job
+  logic         start_taken;
+  logic         start_begin;
+
+  assign start_begin = head_valid & ~start_busy & ~start_ready & ~start_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_busy <= 1'b0;
+      start_ready <= 1'b0;
+      start_loaded <= 1'b0;
+    end else if (start_begin) begin
+      start_busy <= 1'b1;
+    end else if (start_busy && start_bit == 3'd6) begin
+      start_busy <= 1'b0;
+      start_ready <= 1'b1;
+    end else if (slot_load != 2'b00) begin
+      start_ready <= 1'b0;
+      start_loaded <= 1'b1;
+    end else if (start_taken) begin
+      start_loaded <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load != 2'b00) start_slot <= slot_load[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_begin) begin
+      logic [18:0] point;
+      point = bird(head_first, head_level);
+      first_a <= point[5:0];
+      first_b <= point[11:6];
+      first_scale[0] <= 7'(point[17:12]) + {6'd0, ~point[18]};
+      first_scale[1] <= 7'(point[5:0]) + {6'd0, ~point[18]};
+      first_scale[2] <= 7'(point[11:6]) + {6'd0, ~point[18]};
+      start_bit <= '0;
+      start_area <= 41'(head_area);
+      start_value.range <= head_scaled_weight;
+      start_value.sum_x <= '0;
+      start_value.sum_y <= '0;
+    end else if (start_busy) begin
+      logic [2:0] high_bit;
+      logic       bit_a, bit_b;
+      high_bit = 3'd6 - start_bit;
+      bit_a = (high_bit != 3'd6) && first_a[high_bit];
+      bit_b = (high_bit != 3'd6) && first_b[high_bit];
+      start_bit <= start_bit + 3'd1;
+      start_area <= start_area << 1;
+      for (int k = 0; k < 3; k++) begin
+        if (first_scale[k][start_bit]) start_value.range[k] <= start_value.range[k] - RANGE_BITS'(start_area);
+      end
+      start_value.sum_x <= (start_value.sum_x << 1)
+                         + (bit_a ? SUM_BITS'($signed(head_e1x)) : '0)
+                         + (bit_b ? SUM_BITS'($signed(head_e2x)) : '0);
+      start_value.sum_y <= (start_value.sum_y << 1)
+                         + (bit_a ? SUM_BITS'($signed(head_e1y)) : '0)
+                         + (bit_b ? SUM_BITS'($signed(head_e2y)) : '0);
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_start_coord
+    always_ff @(posedge clk) begin
+      if (start_busy) start_coord[m] <= coord_of(bird(head_first + 12'(m), head_level));
+    end
+  end
+
+  // ALLOCATION
+  logic         active;          // current holds the job being stepped
+  logic         current;         // slot of that job
+  logic [5:0]   position;        // next position in the job
+  logic [11:0]  index;           // microtriangle index of that position
+  value_t       value;           // values at that position
+  coord_t [2:0] coord;           // coordinates at that position and the next two
+  logic [1:0]   advance;         // stream l can take a microtriangle
+  logic         last;            // position is the last of the job
+  logic         last_next;       // the position after it is the last
+  logic [6:0]   count;
+
+  assign count = slot_count[current];
+  assign last = 7'(position) + 7'd1 == count;
+  assign last_next = 7'(position) + 7'd2 == count;
+
+  logic   second_available;
+  logic   give_first, give_second;
+  logic   lane1_second;         // lane 1 takes the second microtriangle of the cycle
+  logic [1:0] give;
+
+  assign second_available = active & (~last | start_loaded);
+  assign give_first = advance[0] & active;
+  assign lane1_second = advance[0];
+  assign give_second = advance[1] & (advance[0] ? second_available : active);
+  assign give = {give_second, give_first};
+
+  // candidates for the next state
+  logic   [39:0] area;
+  logic   [22:0] e1x, e1y, e2x, e2y;
+  value_t        one_step, two_steps;
+  coord_t        coord_plus3, coord_plus4;
+
+  always_comb begin
+    area = slot_area[current];
+    e1x = slot_e1x[current];
+    e1y = slot_e1y[current];
+    e2x = slot_e2x[current];
+    e2y = slot_e2y[current];
+    if (last) begin
+      one_step = step_value(start_value, start_coord[0][14:0], start_coord[1][14:0], slot_area[start_slot],
+                            slot_e1x[start_slot], slot_e1y[start_slot], slot_e2x[start_slot],
+                            slot_e2y[start_slot]);
+    end else begin
+      one_step = step_value(value, coord[0][14:0], coord[1][14:0], area, e1x, e1y, e2x, e2y);
+    end
+    two_steps = step_value(value, coord[0][14:0], coord[2][14:0], area, e1x, e1y, e2x, e2y);
+    coord_plus3 = coord_of(bird(index + 12'd3, slot_level[current]));
+    coord_plus4 = coord_of(bird(index + 12'd4, slot_level[current]));
+  end
+
+  // microtriangles given this cycle
+  value_t     first_value, second_value;
+  logic       first_upright, second_upright, second_slot;
+  logic [5:0] second_position;
+
+  assign first_value = value;
+  assign first_upright = coord[0].upright;
+  assign second_value = last ? start_value : one_step;
+  assign second_upright = last ? start_coord[0].upright : coord[1].upright;
+  assign second_slot = last ? start_slot : current;
+  assign second_position = last ? 6'd0 : position + 6'd1;
+
+  // next state
+  logic         active_next, current_next;
+  logic [5:0]   position_next;
+  logic [11:0]  index_next;
+  value_t       value_next;
+  coord_t [2:0] coord_next;
+  logic [1:0]   given;
+
+  always_comb begin
+    active_next = active;
+    current_next = current;
+    position_next = position;
+    index_next = index;
+    value_next = value;
+    coord_next = coord;
+    start_taken = 1'b0;
+    given = 2'(give_first) + 2'(give_second);
+
+    if ((!active || (given == 2'd1 && last) || (given == 2'd2 && last_next)) && start_loaded) begin
+      start_taken = 1'b1;
+      active_next = 1'b1;
+      current_next = start_slot;
+      position_next = '0;
+      index_next = slot_first[start_slot];
+      value_next = start_value;
+      coord_next = start_coord[2:0];
+    end else if ((given == 2'd1 && last) || (given == 2'd2 && last_next)) begin
+      active_next = 1'b0;
+    end else if (given == 2'd2 && last) begin
+      start_taken = 1'b1;
+      active_next = slot_count[start_slot] != 7'd1;
+      current_next = start_slot;
+      position_next = 6'd1;
+      index_next = slot_first[start_slot] + 12'd1;
+      value_next = one_step;
+      coord_next = start_coord[3:1];
+    end else if (given == 2'd1) begin
+      position_next = position + 6'd1;
+      index_next = index + 12'd1;
+      value_next = one_step;
+      coord_next = {coord_plus3, coord[2], coord[1]};
+    end else if (given == 2'd2) begin
+      position_next = position + 6'd2;
+      index_next = index + 12'd2;
+      value_next = two_steps;
+      coord_next = {coord_plus4, coord_plus3, coord[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) active <= 1'b0;
+    else        active <= active_next;
+  end
+
+  always_ff @(posedge clk) begin
+    current <= current_next;
+    position <= position_next;
+    index <= index_next;
+    value <= value_next;
+    coord <= coord_next;
+  end
+
+  // STREAMS
   for (genvar l = 0; l < 2; l++) begin : g_stream
-    logic            skid_full;
-    logic [4:0]      gclk;
-    // S0
-    logic            s0_v, s0_slot;
-    logic [5:0]      s0_j;
-    // S1
-    logic            s1_v, s1_slot, s1_up;
-    logic [5:0]      s1_j, s1_a, s1_b;
-    logic [2:0][6:0] s1_cp;
-    // S2
-    logic            s2_v, s2_slot, s2_up;
-    logic [5:0]      s2_j;
-    logic [2:0][40:0] s2_o;
-    logic [24:0]     s2_abx, s2_aby;
-    // S3
-    logic            s3_v, s3_slot, s3_up, s3_empty;
-    logic [5:0]      s3_j, s3_xlo, s3_xhi, s3_ylo, s3_yhi;
-    logic [2:0][27:0] s3_t;
-    // S4
-    logic            s4_v, s4_slot, s4_up, s4_empty;
-    logic [5:0]      s4_j, s4_xlo, s4_xhi, s4_ylo, s4_yhi;
-    logic [2:0][MB-1:0] s4_m;
-    // skid
-    logic            sk_v, sk_slot, sk_up, sk_empty;
-    logic [5:0]      sk_j, sk_xlo, sk_xhi, sk_ylo, sk_yhi;
-    logic [2:0][MB-1:0] sk_m;
+    logic [3:0] gated_clk;
 
-    assign adv[l] = ~skid_full;
-    assign skid_full = sk_v;
+    logic       range_valid, range_slot, range_upright;
+    logic [5:0] range_position;
+    value_t     range_value;
 
-    for (genvar g = 0; g < 5; g++) begin : g_cg
-      omb_clock_gate u_cg (
+    logic                  box_valid, box_slot, box_upright, box_empty;
+    logic [5:0]            box_position, box_x_low, box_x_high, box_y_low, box_y_high;
+    logic [2:0][27:0]      box_edge;
+
+    logic                      edge_valid, edge_slot, edge_upright, edge_empty;
+    logic [5:0]                edge_position, edge_x_low, edge_x_high, edge_y_low, edge_y_high;
+    logic [2:0][EDGE_BITS-1:0] edge_value;
+
+    logic                      skid_valid, skid_slot, skid_upright, skid_empty;
+    logic [5:0]                skid_position, skid_x_low, skid_x_high, skid_y_low, skid_y_high;
+    logic [2:0][EDGE_BITS-1:0] skid_value;
+
+    assign advance[l] = ~skid_valid;
+
+    for (genvar g = 0; g < 4; g++) begin : g_gate
+      omb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (adv[l]),
+        .enable      (advance[l]),
         .test_enable (scan_en),
-        .gated_clk   (gclk[g])
+        .gated_clk   (gated_clk[g])
       );
     end
 
-    // valid bits
+    // VALID BITS
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        s0_v <= 1'b0;
-        s1_v <= 1'b0;
-        s2_v <= 1'b0;
-        s3_v <= 1'b0;
-        s4_v <= 1'b0;
-        sk_v <= 1'b0;
+        range_valid <= 1'b0;
+        box_valid <= 1'b0;
+        edge_valid <= 1'b0;
+        skid_valid <= 1'b0;
+      end else if (advance[l]) begin
+        range_valid <= give[l];
+        box_valid <= range_valid;
+        edge_valid <= box_valid;
+        skid_valid <= edge_valid & ~out_take[l];
       end else begin
-        if (adv[l]) begin
-          s0_v <= give[l];
-          s1_v <= s0_v;
-          s2_v <= s1_v;
-          s3_v <= s2_v;
-          s4_v <= s3_v;
-          sk_v <= s4_v & ~out_take[l];
-        end else begin
-          sk_v <= ~out_take[l];
-        end
+        skid_valid <= ~out_take[l];
       end
     end
 
-    // S0
-    always_ff @(posedge gclk[0]) begin
-      s0_slot <= give_slot[l];
-      s0_j <= give_j[l];
+    // STEPPED VALUES
+    logic take_second;
+    if (l == 0) begin : g_first
+      assign take_second = 1'b0;
+    end else begin : g_second
+      assign take_second = lane1_second;
     end
 
-    // S1: bird curve
-    logic [18:0] s1_d;
-    assign s1_d = bird(slot_first[s0_slot] + 12'(s0_j), slot_lvl[s0_slot]);
-    always_ff @(posedge gclk[1]) begin
-      s1_slot <= s0_slot;
-      s1_j <= s0_j;
-      s1_a <= s1_d[5:0];
-      s1_b <= s1_d[11:6];
-      s1_up <= s1_d[18];
-      s1_cp[0] <= 7'(s1_d[17:12]) + {6'd0, ~s1_d[18]};
-      s1_cp[1] <= 7'(s1_d[5:0]) + {6'd0, ~s1_d[18]};
-      s1_cp[2] <= 7'(s1_d[11:6]) + {6'd0, ~s1_d[18]};
+    always_ff @(posedge gated_clk[0]) begin
+      range_slot <= take_second ? second_slot : current;
+      range_position <= take_second ? second_position : position;
+      range_upright <= take_second ? second_upright : first_upright;
+      range_value <= take_second ? second_value : first_value;
     end
 
-    // S2: products by shift and add
-    logic [2:0][40:0] s2_od;
-    logic [24:0]      s2_abxd, s2_abyd;
+    // EDGE VALUES AT TEXEL (0, 0) AND BOX
+    // An inverted microtriangle needs floor(-range / 2^14), which is the complement of the
+    // shifted range plus one when the bits shifted out are all zero.
+    logic [2:0][27:0] box_edge_next;
+    logic [5:0]       x_low_next, x_high_next, y_low_next, y_high_next;
+    logic             empty_next;
+
     always_comb begin
-      logic [33:0] area;
-      logic [24:0] e1x, e1y, e2x, e2y;
-      area = slot_area[s1_slot];
-      e1x = 25'($signed(slot_e1x[s1_slot]));
-      e1y = 25'($signed(slot_e1y[s1_slot]));
-      e2x = 25'($signed(slot_e2x[s1_slot]));
-      e2y = 25'($signed(slot_e2y[s1_slot]));
+      logic signed [RANGE_BITS-1:0] range;
+      logic [27:0]                  shifted;
+      logic                         exact;
+      logic signed [24:0]           x_low, x_high, y_low, y_high;
+      logic signed [16:0]           x_low_texel, x_high_texel, y_low_texel, y_high_texel;
       for (int k = 0; k < 3; k++) begin
-        s2_od[k] = '0;
-        for (int i = 0; i < 7; i++) s2_od[k] = s2_od[k] + (s1_cp[k][i] ? (41'(area) << i) : 41'd0);
+        range = range_value.range[k];
+        shifted = 28'(range >>> 14);
+        exact = range[13:0] == '0;
+        box_edge_next[k] = range_upright ? shifted : ~shifted + 28'(exact);
       end
-      s2_abxd = '0;
-      s2_abyd = '0;
-      for (int i = 0; i < 6; i++) begin
-        s2_abxd = s2_abxd + (s1_a[i] ? (e1x << i) : 25'd0) + (s1_b[i] ? (e2x << i) : 25'd0);
-        s2_abyd = s2_abyd + (s1_a[i] ? (e1y << i) : 25'd0) + (s1_b[i] ? (e2y << i) : 25'd0);
-      end
-    end
-    always_ff @(posedge gclk[2]) begin
-      s2_slot <= s1_slot;
-      s2_j <= s1_j;
-      s2_up <= s1_up;
-      s2_o <= s2_od;
-      s2_abx <= s2_abxd;
-      s2_aby <= s2_abyd;
+
+      x_low = $signed(slot_box_x[range_slot][{1'b0, ~range_upright}]) + $signed(range_value.sum_x);
+      x_high = $signed(slot_box_x[range_slot][{1'b1, ~range_upright}]) + $signed(range_value.sum_x);
+      y_low = $signed(slot_box_y[range_slot][{1'b0, ~range_upright}]) + $signed(range_value.sum_y);
+      y_high = $signed(slot_box_y[range_slot][{1'b1, ~range_upright}]) + $signed(range_value.sum_y);
+      x_low_texel = 17'(x_low >>> 14);
+      x_high_texel = 17'(x_high >>> 14);
+      y_low_texel = 17'(y_low >>> 14);
+      y_high_texel = 17'(y_high >>> 14);
+      empty_next = slot_degenerate[range_slot] | x_high_texel[16] | y_high_texel[16]
+                 | (!x_low_texel[16] && x_low_texel[15:6] != 0)
+                 | (!y_low_texel[16] && y_low_texel[15:6] != 0);
+      x_low_next = x_low_texel[16] ? 6'd0 : x_low_texel[5:0];
+      y_low_next = y_low_texel[16] ? 6'd0 : y_low_texel[5:0];
+      x_high_next = (x_high_texel[15:6] != 0) ? 6'd63 : x_high_texel[5:0];
+      y_high_next = (y_high_texel[15:6] != 0) ? 6'd63 : y_high_texel[5:0];
     end
 
-    // S3: edge values at texel (0, 0) and the box
-    logic [2:0][27:0] s3_td;
-    logic [5:0]       xlo_d, xhi_d, ylo_d, yhi_d;
-    logic             empty_d;
+    always_ff @(posedge gated_clk[1]) begin
+      box_slot <= range_slot;
+      box_position <= range_position;
+      box_upright <= range_upright;
+      box_edge <= box_edge_next;
+      box_empty <= empty_next;
+      box_x_low <= x_low_next;
+      box_x_high <= x_high_next;
+      box_y_low <= y_low_next;
+      box_y_high <= y_high_next;
+    end
+
+    // EDGE VALUES AT THE FIRST WINDOW
+    // The window column and row (u, v) scale the steps through multiples 0 to 3 of |A| and |B| in
+    // two digits of base four. A positive step adds one column or row for the window corner.
+    logic [2:0][EDGE_BITS-1:0] edge_next;
+
     always_comb begin
-      logic [2:0]         lv;
-      logic [3:0]         sh;
-      logic signed [42:0] ng, o, t;
-      logic signed [24:0] xl, xh, yl, yh;
-      logic signed [16:0] xls, xhs, yls, yhs;
-      lv = slot_lvl[s2_slot];
-      sh = 4'd8 + 4'(lv);
+      logic [3:0]                column, row;
+      logic [4:0]                count_x, count_y;
+      logic                      negative_x, negative_y;
+      logic [3:0][21:0]          multiple_x, multiple_y;
+      logic [EDGE_BITS-1:0]      low_x, high_x, low_y, high_y;
+      column = 4'(box_x_low >> LOG_WIDTH);
+      row = box_y_low[5:2];
       for (int k = 0; k < 3; k++) begin
-        ng = 43'($signed(slot_ng[s2_slot][k]));
-        o = 43'(s2_o[k]);
-        t = (s2_up ? ng : o) - (s2_up ? o : ng);
-        s3_td[k] = 28'(t >>> sh);
-      end
-      xl = $signed(slot_bx[s2_slot][{1'b0, ~s2_up}]) + $signed(s2_abx);
-      xh = $signed(slot_bx[s2_slot][{1'b1, ~s2_up}]) + $signed(s2_abx);
-      yl = $signed(slot_by[s2_slot][{1'b0, ~s2_up}]) + $signed(s2_aby);
-      yh = $signed(slot_by[s2_slot][{1'b1, ~s2_up}]) + $signed(s2_aby);
-      xls = 17'(xl >>> sh);
-      xhs = 17'(xh >>> sh);
-      yls = 17'(yl >>> sh);
-      yhs = 17'(yh >>> sh);
-      empty_d = slot_degen[s2_slot] | xhs[16] | yhs[16] | (!xls[16] && xls[15:6] != 0)
-              | (!yls[16] && yls[15:6] != 0);
-      xlo_d = xls[16] ? 6'd0 : xls[5:0];
-      ylo_d = yls[16] ? 6'd0 : yls[5:0];
-      xhi_d = (xhs[15:6] != 0) ? 6'd63 : xhs[5:0];
-      yhi_d = (yhs[15:6] != 0) ? 6'd63 : yhs[5:0];
-    end
-    always_ff @(posedge gclk[3]) begin
-      s3_slot <= s2_slot;
-      s3_j <= s2_j;
-      s3_up <= s2_up;
-      s3_t <= s3_td;
-      s3_empty <= empty_d;
-      s3_xlo <= xlo_d;
-      s3_xhi <= xhi_d;
-      s3_ylo <= ylo_d;
-      s3_yhi <= yhi_d;
-    end
-
-    // S4: edge values at the first window
-    logic [2:0][MB-1:0] s4_md;
-    always_comb begin
-      logic [5:0]    xw, yw;
-      logic          na, nb;
-      logic [MB-1:0] absa, absb, sum;
-      logic [3:0]    cor;
-      xw = s3_xlo & ~6'((1 << LX) - 1);
-      yw = s3_ylo & ~6'd3;
-      for (int k = 0; k < 3; k++) begin
-        na = slot_nega[s3_slot][k] ^ ~s3_up;
-        nb = slot_negb[s3_slot][k] ^ ~s3_up;
-        absa = MB'(slot_absa[s3_slot][k]);
-        absb = MB'(slot_absb[s3_slot][k]);
-        cor = '0;
-        sum = MB'($signed(s3_t[k]));
-        sum = sum + (na ? '0 : (absa << LX)) + (nb ? '0 : (absb << 2));
-        for (int i = LX; i < 6; i++) begin
-          sum = sum + (xw[i] ? ((absa << i) ^ {MB{na}}) : '0);
-          cor = cor + 4'(xw[i] & na);
-        end
-        for (int i = 2; i < 6; i++) begin
-          sum = sum + (yw[i] ? ((absb << i) ^ {MB{nb}}) : '0);
-          cor = cor + 4'(yw[i] & nb);
-        end
-        s4_md[k] = sum + MB'(cor);
+        negative_x = slot_negative_x[box_slot][k] ^ ~box_upright;
+        negative_y = slot_negative_y[box_slot][k] ^ ~box_upright;
+        count_x = negative_x ? 5'(column) : 5'(column) + 5'd1;
+        count_y = negative_y ? 5'(row) : 5'(row) + 5'd1;
+        multiple_x[0] = '0;
+        multiple_x[1] = 22'(slot_step_x[box_slot][k]);
+        multiple_x[2] = 22'(slot_step_x[box_slot][k]) << 1;
+        multiple_x[3] = 22'(slot_step_x3[box_slot][k]);
+        multiple_y[0] = '0;
+        multiple_y[1] = 22'(slot_step_y[box_slot][k]);
+        multiple_y[2] = 22'(slot_step_y[box_slot][k]) << 1;
+        multiple_y[3] = 22'(slot_step_y3[box_slot][k]);
+        low_x = EDGE_BITS'(multiple_x[count_x[1:0]]) << LOG_WIDTH;
+        high_x = count_x[4] ? EDGE_BITS'(slot_step_x[box_slot][k]) << (LOG_WIDTH + 4)
+                            : EDGE_BITS'(multiple_x[count_x[3:2]]) << (LOG_WIDTH + 2);
+        low_y = EDGE_BITS'(multiple_y[count_y[1:0]]) << 2;
+        high_y = count_y[4] ? EDGE_BITS'(slot_step_y[box_slot][k]) << 6
+                            : EDGE_BITS'(multiple_y[count_y[3:2]]) << 4;
+        edge_next[k] = EDGE_BITS'($signed(box_edge[k]))
+                     + (low_x ^ {EDGE_BITS{negative_x}}) + (high_x ^ {EDGE_BITS{negative_x}})
+                     + (low_y ^ {EDGE_BITS{negative_y}}) + (high_y ^ {EDGE_BITS{negative_y}})
+                     + EDGE_BITS'({negative_x, 1'b0}) + EDGE_BITS'({negative_y, 1'b0});
       end
     end
-    always_ff @(posedge gclk[4]) begin
-      s4_slot <= s3_slot;
-      s4_j <= s3_j;
-      s4_up <= s3_up;
-      s4_m <= s4_md;
-      s4_empty <= s3_empty;
-      s4_xlo <= s3_xlo;
-      s4_xhi <= s3_xhi;
-      s4_ylo <= s3_ylo;
-      s4_yhi <= s3_yhi;
+
+    always_ff @(posedge gated_clk[2]) begin
+      edge_slot <= box_slot;
+      edge_position <= box_position;
+      edge_upright <= box_upright;
+      edge_value <= edge_next;
+      edge_empty <= box_empty;
+      edge_x_low <= box_x_low;
+      edge_x_high <= box_x_high;
+      edge_y_low <= box_y_low;
+      edge_y_high <= box_y_high;
     end
 
-    // skid register: copy of S4 while the stream advances, used when the lane did not take S4
-    logic sk_gclk;
-    omb_clock_gate u_cg_skid (
-      .clk         (clk),
-      .enable      (adv[l]),
-      .test_enable (scan_en),
-      .gated_clk   (sk_gclk)
-    );
-    always_ff @(posedge sk_gclk) begin
-      sk_slot <= s4_slot;
-      sk_j <= s4_j;
-      sk_up <= s4_up;
-      sk_m <= s4_m;
-      sk_empty <= s4_empty;
-      sk_xlo <= s4_xlo;
-      sk_xhi <= s4_xhi;
-      sk_ylo <= s4_ylo;
-      sk_yhi <= s4_yhi;
+    // SKID REGISTER
+    // Copy of the last stage while the stream advances, used when the lane did not take it.
+    always_ff @(posedge gated_clk[3]) begin
+      skid_slot <= edge_slot;
+      skid_position <= edge_position;
+      skid_upright <= edge_upright;
+      skid_value <= edge_value;
+      skid_empty <= edge_empty;
+      skid_x_low <= edge_x_low;
+      skid_x_high <= edge_x_high;
+      skid_y_low <= edge_y_low;
+      skid_y_high <= edge_y_high;
     end
 
-    assign out_valid[l] = sk_v | s4_v;
-    assign out_slot[l]  = sk_v ? sk_slot  : s4_slot;
-    assign out_pos[l]   = sk_v ? sk_j     : s4_j;
-    assign out_up[l]    = sk_v ? sk_up    : s4_up;
-    assign out_m0[l]    = sk_v ? sk_m     : s4_m;
-    assign out_empty[l] = sk_v ? sk_empty : s4_empty;
-    assign out_xlo[l]   = sk_v ? sk_xlo   : s4_xlo;
-    assign out_xhi[l]   = sk_v ? sk_xhi   : s4_xhi;
-    assign out_ylo[l]   = sk_v ? sk_ylo   : s4_ylo;
-    assign out_yhi[l]   = sk_v ? sk_yhi   : s4_yhi;
+    assign out_valid[l] = skid_valid | edge_valid;
+    assign out_slot[l] = skid_valid ? skid_slot : edge_slot;
+    assign out_position[l] = skid_valid ? skid_position : edge_position;
+    assign out_upright[l] = skid_valid ? skid_upright : edge_upright;
+    assign out_edge[l] = skid_valid ? skid_value : edge_value;
+    assign out_empty[l] = skid_valid ? skid_empty : edge_empty;
+    assign out_x_low[l] = skid_valid ? skid_x_low : edge_x_low;
+    assign out_x_high[l] = skid_valid ? skid_x_high : edge_x_high;
+    assign out_y_low[l] = skid_valid ? skid_y_low : edge_y_low;
+    assign out_y_high[l] = skid_valid ? skid_y_high : edge_y_high;
   end
 
 endmodule

@@ -1,8 +1,6 @@
-// Hardened slice of VAXJO-OMB: job FIFO and two job slots, microtriangle stepper, two lanes with
-// bank arbiter, crossbar and eight-bank tile store, and the packer. Every port is registered in
-// omb_slice_if. scan_out is 0 here; the chains are stitched in layout.
+// Hardened slice with the job slots, the microtriangle stepper, two lanes, the tile store and the packer.
 module omb_slice #(
-  parameter int WINDOW_TEXELS = 16    // 16 (4x4 windows) or 32 (8x4 windows)
+  parameter int WINDOW_TEXELS = 16    // 16 for 4x4 windows, 32 for 8x4 windows
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -23,231 +21,254 @@ module omb_slice #(
   output logic [1:0]                   conflict
 );
 
-  localparam int NT = WINDOW_TEXELS;
-
+  // Scan chains are stitched in layout, which drives scan_out and uses test_mode and scan_in.
   assign scan_out = '0;
 
-  // test_mode and scan_in are used only by the scan chains that layout stitches
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_test;
   assign unused_test = test_mode ^ (^scan_in);
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic rst_q;
+  logic reset_n;
 
-  // slot edge registers
-  logic [1:0]            slot_busy, slot_new, slot_free;
-  logic [1:0][2:0][41:0] slot_ng;
-  logic [1:0][33:0]      slot_area;
-  logic [1:0][2:0]       slot_lvl;
-  logic [1:0][16:0]      slot_e1x, slot_e1y, slot_e2x, slot_e2y;
-  logic [1:0][3:0][24:0] slot_bx, slot_by;
-  logic [1:0][2:0][16:0] slot_absa, slot_absb;
-  logic [1:0][2:0]       slot_nega, slot_negb;
-  logic [1:0][2:0][18:0] slot_mul3a, slot_mul3b;
-  logic [1:0][2:0][19:0] slot_mul5a, slot_mul7a;
-  logic [1:0][2:0][21:0] slot_sxy;
-  logic [1:0]            slot_degen, slot_buffer, slot_format;
+  // SLOTS
+  logic [1:0]            slot_busy, slot_load, slot_free;
+  logic                  start_ready, head_valid;
+  logic [2:0][41:0]      head_scaled_weight;
+  logic [39:0]           head_area;
+  logic [11:0]           head_first;
+  logic [2:0]            head_level;
+  logic [22:0]           head_e1x, head_e1y, head_e2x, head_e2y;
+  logic [1:0][39:0]      slot_area;
+  logic [1:0][2:0]       slot_level;
+  logic [1:0][22:0]      slot_e1x, slot_e1y, slot_e2x, slot_e2y;
+  logic [1:0][3:0][24:0] slot_box_x, slot_box_y;
+  logic [1:0][2:0][16:0] slot_step_x, slot_step_y;
+  logic [1:0][2:0]       slot_negative_x, slot_negative_y;
+  logic [1:0][2:0][18:0] slot_step_x3, slot_step_y3;
+  logic [1:0][2:0][19:0] slot_step_x5, slot_step_x7;
+  logic [1:0][2:0][21:0] slot_step_diagonal;
+  logic [1:0]            slot_degenerate, slot_buffer, slot_format;
   logic [1:0][7:0]       slot_cutoff;
   logic [1:0][6:0]       slot_count;
   logic [1:0][11:0]      slot_first;
   logic [1:0][4:0]       slot_tag;
 
-  // tile store
-  logic [7:0]       wr_en, rd_en;
-  logic [7:0][6:0]  wr_addr, rd_addr;
-  logic [7:0][63:0] wr_data, bank_q;
+  // TILE STORE
+  logic [7:0]       write_enable, read_enable;
+  logic [7:0][6:0]  write_address, read_address;
+  logic [7:0][63:0] write_data, bank_data;
 
-  // packer
-  logic        res_valid;
-  logic [4:0]  res_tag;
-  logic [63:0] res_word;
+  // PACKER
+  logic        word_valid;
+  logic [4:0]  word_tag;
+  logic [63:0] word_data;
 
-  // lanes
-  logic [1:0]            mt_valid, mt_take, mt_up, mt_empty, mt_slot;
-  logic [1:0][2:0][29:0] mt_m0;
-  logic [1:0][5:0]       mt_xlo, mt_xhi, mt_ylo, mt_yhi, mt_pos;
-  logic [1:0]            req, req_buf, grant, stall;
-  logic [1:0][3:0]       req_wx, req_wy;
-  logic [1:0][1:0]       xsel;
-  logic [1:0][NT*8-1:0]  xdata;
-  logic [1:0]            st_valid, st_slot;
-  logic [1:0][5:0]       st_pos;
-  logic [1:0][1:0]       st_state;
+  // LANES
+  logic [1:0]                      step_valid, step_take, step_upright, step_empty, step_slot;
+  logic [1:0][2:0][29:0]           step_edge;
+  logic [1:0][5:0]                 step_x_low, step_x_high, step_y_low, step_y_high, step_position;
+  logic [1:0]                      request, request_buffer, grant, stall;
+  logic [1:0][3:0]                 request_x, request_y;
+  logic [1:0][1:0]                 crossbar_select;
+  logic [1:0][WINDOW_TEXELS*8-1:0] crossbar_data;
+  logic [1:0]                      state_valid, state_slot;
+  logic [1:0][5:0]                 state_position;
+  logic [1:0][1:0]                 state;
 
   omb_slice_if #(.WINDOW_TEXELS(WINDOW_TEXELS)) u_if (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .rst_n        (rst_n),
-    .job_valid    (job_valid),
-    .job_data     (job_data),
-    .credit       (credit),
-    .fill_valid   (fill_valid),
-    .fill_buffer  (fill_buffer),
-    .fill_beat    (fill_beat),
-    .fill_data    (fill_data),
-    .result_valid (result_valid),
-    .result_tag   (result_tag),
-    .result_word  (result_word),
-    .conflict     (conflict),
-    .rst_n_q      (rst_q),
-    .res_valid    (res_valid),
-    .res_tag      (res_tag),
-    .res_word     (res_word),
-    .lane_stall   (stall),
-    .slot_free    (slot_free),
-    .slot_busy    (slot_busy),
-    .slot_new     (slot_new),
-    .slot_ng      (slot_ng),
-    .slot_area    (slot_area),
-    .slot_lvl     (slot_lvl),
-    .slot_e1x     (slot_e1x),
-    .slot_e1y     (slot_e1y),
-    .slot_e2x     (slot_e2x),
-    .slot_e2y     (slot_e2y),
-    .slot_bx      (slot_bx),
-    .slot_by      (slot_by),
-    .slot_absa    (slot_absa),
-    .slot_absb    (slot_absb),
-    .slot_nega    (slot_nega),
-    .slot_negb    (slot_negb),
-    .slot_mul3a   (slot_mul3a),
-    .slot_mul5a   (slot_mul5a),
-    .slot_mul7a   (slot_mul7a),
-    .slot_mul3b   (slot_mul3b),
-    .slot_sxy     (slot_sxy),
-    .slot_degen   (slot_degen),
-    .slot_buffer  (slot_buffer),
-    .slot_cutoff  (slot_cutoff),
-    .slot_format  (slot_format),
-    .slot_count   (slot_count),
-    .slot_first   (slot_first),
-    .slot_tag     (slot_tag),
-    .wr_en        (wr_en),
-    .wr_addr      (wr_addr),
-    .wr_data      (wr_data)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .rst_n              (rst_n),
+    .job_valid          (job_valid),
+    .job_data           (job_data),
+    .credit             (credit),
+    .fill_valid         (fill_valid),
+    .fill_buffer        (fill_buffer),
+    .fill_beat          (fill_beat),
+    .fill_data          (fill_data),
+    .result_valid       (result_valid),
+    .result_tag         (result_tag),
+    .result_word        (result_word),
+    .conflict           (conflict),
+    .reset_n            (reset_n),
+    .word_valid         (word_valid),
+    .word_tag           (word_tag),
+    .word_data          (word_data),
+    .lane_stall         (stall),
+    .slot_free          (slot_free),
+    .slot_busy          (slot_busy),
+    .slot_load          (slot_load),
+    .start_ready        (start_ready),
+    .head_valid         (head_valid),
+    .head_scaled_weight (head_scaled_weight),
+    .head_area          (head_area),
+    .head_first         (head_first),
+    .head_level         (head_level),
+    .head_e1x           (head_e1x),
+    .head_e1y           (head_e1y),
+    .head_e2x           (head_e2x),
+    .head_e2y           (head_e2y),
+    .slot_area          (slot_area),
+    .slot_level         (slot_level),
+    .slot_e1x           (slot_e1x),
+    .slot_e1y           (slot_e1y),
+    .slot_e2x           (slot_e2x),
+    .slot_e2y           (slot_e2y),
+    .slot_box_x         (slot_box_x),
+    .slot_box_y         (slot_box_y),
+    .slot_step_x        (slot_step_x),
+    .slot_step_y        (slot_step_y),
+    .slot_negative_x    (slot_negative_x),
+    .slot_negative_y    (slot_negative_y),
+    .slot_step_x3       (slot_step_x3),
+    .slot_step_x5       (slot_step_x5),
+    .slot_step_x7       (slot_step_x7),
+    .slot_step_y3       (slot_step_y3),
+    .slot_step_diagonal (slot_step_diagonal),
+    .slot_degenerate    (slot_degenerate),
+    .slot_buffer        (slot_buffer),
+    .slot_cutoff        (slot_cutoff),
+    .slot_format        (slot_format),
+    .slot_count         (slot_count),
+    .slot_first         (slot_first),
+    .slot_tag           (slot_tag),
+    .write_enable       (write_enable),
+    .write_address      (write_address),
+    .write_data         (write_data)
   );
 
   omb_mt_step #(.WINDOW_TEXELS(WINDOW_TEXELS)) u_step (
-    .clk        (clk),
-    .rst_n      (rst_q),
-    .scan_en    (scan_en),
-    .slot_new   (slot_new),
-    .slot_ng    (slot_ng),
-    .slot_area  (slot_area),
-    .slot_lvl   (slot_lvl),
-    .slot_e1x   (slot_e1x),
-    .slot_e1y   (slot_e1y),
-    .slot_e2x   (slot_e2x),
-    .slot_e2y   (slot_e2y),
-    .slot_bx    (slot_bx),
-    .slot_by    (slot_by),
-    .slot_absa  (slot_absa),
-    .slot_absb  (slot_absb),
-    .slot_nega  (slot_nega),
-    .slot_negb  (slot_negb),
-    .slot_degen (slot_degen),
-    .slot_count (slot_count),
-    .slot_first (slot_first),
-    .out_valid  (mt_valid),
-    .out_take   (mt_take),
-    .out_m0     (mt_m0),
-    .out_xlo    (mt_xlo),
-    .out_xhi    (mt_xhi),
-    .out_ylo    (mt_ylo),
-    .out_yhi    (mt_yhi),
-    .out_up     (mt_up),
-    .out_empty  (mt_empty),
-    .out_slot   (mt_slot),
-    .out_pos    (mt_pos)
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .scan_en            (scan_en),
+    .slot_load          (slot_load),
+    .start_ready        (start_ready),
+    .head_valid         (head_valid),
+    .head_scaled_weight (head_scaled_weight),
+    .head_area          (head_area),
+    .head_first         (head_first),
+    .head_level         (head_level),
+    .head_e1x           (head_e1x),
+    .head_e1y           (head_e1y),
+    .head_e2x           (head_e2x),
+    .head_e2y           (head_e2y),
+    .slot_area          (slot_area),
+    .slot_level         (slot_level),
+    .slot_e1x           (slot_e1x),
+    .slot_e1y           (slot_e1y),
+    .slot_e2x           (slot_e2x),
+    .slot_e2y           (slot_e2y),
+    .slot_box_x         (slot_box_x),
+    .slot_box_y         (slot_box_y),
+    .slot_step_x        (slot_step_x),
+    .slot_step_y        (slot_step_y),
+    .slot_step_x3       (slot_step_x3),
+    .slot_step_y3       (slot_step_y3),
+    .slot_negative_x    (slot_negative_x),
+    .slot_negative_y    (slot_negative_y),
+    .slot_degenerate    (slot_degenerate),
+    .slot_count         (slot_count),
+    .slot_first         (slot_first),
+    .out_valid          (step_valid),
+    .out_take           (step_take),
+    .out_edge           (step_edge),
+    .out_x_low          (step_x_low),
+    .out_x_high         (step_x_high),
+    .out_y_low          (step_y_low),
+    .out_y_high         (step_y_high),
+    .out_upright        (step_upright),
+    .out_empty          (step_empty),
+    .out_slot           (step_slot),
+    .out_position       (step_position)
   );
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     omb_lane #(.WINDOW_TEXELS(WINDOW_TEXELS)) u_lane (
-      .clk         (clk),
-      .rst_n       (rst_q),
-      .in_valid    (mt_valid[l]),
-      .in_m0       (mt_m0[l]),
-      .in_xlo      (mt_xlo[l]),
-      .in_xhi      (mt_xhi[l]),
-      .in_ylo      (mt_ylo[l]),
-      .in_yhi      (mt_yhi[l]),
-      .in_up       (mt_up[l]),
-      .in_empty    (mt_empty[l]),
-      .in_slot     (mt_slot[l]),
-      .in_pos      (mt_pos[l]),
-      .take        (mt_take[l]),
-      .slot_absa   (slot_absa),
-      .slot_absb   (slot_absb),
-      .slot_nega   (slot_nega),
-      .slot_negb   (slot_negb),
-      .slot_mul3a  (slot_mul3a),
-      .slot_mul5a  (slot_mul5a),
-      .slot_mul7a  (slot_mul7a),
-      .slot_mul3b  (slot_mul3b),
-      .slot_sxy    (slot_sxy),
-      .slot_buffer (slot_buffer),
-      .slot_cutoff (slot_cutoff),
-      .slot_format (slot_format),
-      .req         (req[l]),
-      .req_wx      (req_wx[l]),
-      .req_wy      (req_wy[l]),
-      .req_buf     (req_buf[l]),
-      .grant       (grant[l]),
-      .xsel        (xsel[l]),
-      .xdata       (xdata[l]),
-      .st_valid    (st_valid[l]),
-      .st_slot     (st_slot[l]),
-      .st_pos      (st_pos[l]),
-      .st_state    (st_state[l])
+      .clk                (clk),
+      .rst_n              (reset_n),
+      .in_valid           (step_valid[l]),
+      .in_edge            (step_edge[l]),
+      .in_x_low           (step_x_low[l]),
+      .in_x_high          (step_x_high[l]),
+      .in_y_low           (step_y_low[l]),
+      .in_y_high          (step_y_high[l]),
+      .in_upright         (step_upright[l]),
+      .in_empty           (step_empty[l]),
+      .in_slot            (step_slot[l]),
+      .in_position        (step_position[l]),
+      .take               (step_take[l]),
+      .slot_step_x        (slot_step_x),
+      .slot_step_y        (slot_step_y),
+      .slot_negative_x    (slot_negative_x),
+      .slot_negative_y    (slot_negative_y),
+      .slot_step_x3       (slot_step_x3),
+      .slot_step_x5       (slot_step_x5),
+      .slot_step_x7       (slot_step_x7),
+      .slot_step_y3       (slot_step_y3),
+      .slot_step_diagonal (slot_step_diagonal),
+      .slot_buffer        (slot_buffer),
+      .slot_cutoff        (slot_cutoff),
+      .slot_format        (slot_format),
+      .request            (request[l]),
+      .request_x          (request_x[l]),
+      .request_y          (request_y[l]),
+      .request_buffer     (request_buffer[l]),
+      .grant              (grant[l]),
+      .crossbar_select    (crossbar_select[l]),
+      .crossbar_data      (crossbar_data[l]),
+      .state_valid        (state_valid[l]),
+      .state_slot         (state_slot[l]),
+      .state_position     (state_position[l]),
+      .state              (state[l])
     );
   end
 
-  omb_bank_arb #(.WINDOW_TEXELS(WINDOW_TEXELS)) u_arb (
-    .clk       (clk),
-    .rst_n     (rst_q),
-    .req       (req),
-    .req_wx    (req_wx),
-    .req_wy    (req_wy),
-    .req_buf   (req_buf),
-    .grant     (grant),
-    .stall     (stall),
-    .bank_en   (rd_en),
-    .bank_addr (rd_addr)
+  omb_bank_arb #(.WINDOW_TEXELS(WINDOW_TEXELS)) u_arbiter (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .request        (request),
+    .request_x      (request_x),
+    .request_y      (request_y),
+    .request_buffer (request_buffer),
+    .grant          (grant),
+    .stall          (stall),
+    .bank_enable    (read_enable),
+    .bank_address   (read_address)
   );
 
   omb_tile_store u_store (
-    .clk       (clk),
-    .rst_n     (rst_q),
-    .rd_en     (rd_en),
-    .rd_addr   (rd_addr),
-    .rd_data_q (bank_q),
-    .wr_en     (wr_en),
-    .wr_addr   (wr_addr),
-    .wr_data   (wr_data)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (bank_data),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data)
   );
 
-  omb_xbar #(.WINDOW_TEXELS(WINDOW_TEXELS)) u_xbar (
-    .bank_data (bank_q),
-    .sel       (xsel),
-    .lane_data (xdata)
+  omb_xbar #(.WINDOW_TEXELS(WINDOW_TEXELS)) u_crossbar (
+    .bank_data (bank_data),
+    .select    (crossbar_select),
+    .lane_data (crossbar_data)
   );
 
-  omb_packer u_pack (
-    .clk         (clk),
-    .rst_n       (rst_q),
-    .st_valid    (st_valid),
-    .st_slot     (st_slot),
-    .st_pos      (st_pos),
-    .st_state    (st_state),
-    .slot_busy   (slot_busy),
-    .slot_format (slot_format),
-    .slot_count  (slot_count),
-    .slot_tag    (slot_tag),
-    .res_valid   (res_valid),
-    .res_tag     (res_tag),
-    .res_word    (res_word),
-    .slot_free   (slot_free)
+  omb_packer u_packer (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .state_valid    (state_valid),
+    .state_slot     (state_slot),
+    .state_position (state_position),
+    .state          (state),
+    .slot_busy      (slot_busy),
+    .slot_format    (slot_format),
+    .slot_count     (slot_count),
+    .slot_tag       (slot_tag),
+    .word_valid     (word_valid),
+    .word_tag       (word_tag),
+    .word_data      (word_data),
+    .slot_free      (slot_free)
   );
 
 endmodule

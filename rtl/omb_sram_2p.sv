@@ -1,4 +1,4 @@
-// One tile-store bank: the kit register file with both clocks on clk and the write mask tied high.
+// Tile-store bank with one kit register file, both clocks on clk and the write mask tied high.
 module omb_sram_2p (
   input  logic        clk,
   input  logic        read_enable,

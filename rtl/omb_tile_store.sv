@@ -1,44 +1,42 @@
-// Tile store: eight banks of 128 x 64 bits. Rows 64b..64b+63 hold tile buffer b.
-// Cycle 1 of the lane pipeline ends in the bank address registers, cycle 2 carries the address to
-// the macro, which captures it, and cycle 3 ends in the bank output registers at the macro pins.
-// Writes come from the fill path through the write ports, which reads never use.
+// Tile store of eight banks with their address and output registers.
 module omb_tile_store (
-  input  logic            clk,
-  input  logic            rst_n,
-  // read requests from the bank arbiter (cycle 1)
-  input  logic [7:0]      rd_en,
-  input  logic [7:0][6:0] rd_addr,
-  // bank output registers (valid in cycle 4)
-  output logic [7:0][63:0] rd_data_q,
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // reads, cycle 1 in and cycle 3 out
+  input  logic [7:0]       read_enable,
+  input  logic [7:0][6:0]  read_address,
+  output logic [7:0][63:0] read_data,
+
   // fill writes
-  input  logic [7:0]       wr_en,
-  input  logic [7:0][6:0]  wr_addr,
-  input  logic [7:0][63:0] wr_data
+  input  logic [7:0]       write_enable,
+  input  logic [7:0][6:0]  write_address,
+  input  logic [7:0][63:0] write_data
 );
 
-  logic [7:0]       rd_en_q;
-  logic [7:0][6:0]  rd_addr_q;
+  logic [7:0]       read_enable_q;
+  logic [7:0][6:0]  read_address_q;
   logic [7:0][63:0] macro_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) rd_en_q <= '0;
-    else        rd_en_q <= rd_en;
+    if (!rst_n) read_enable_q <= '0;
+    else        read_enable_q <= read_enable;
   end
 
   always_ff @(posedge clk) begin
-    rd_addr_q <= rd_addr;
-    rd_data_q <= macro_data;
+    read_address_q <= read_address;
+    read_data <= macro_data;
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     omb_sram_2p u_bank (
       .clk           (clk),
-      .read_enable   (rd_en_q[b]),
-      .read_address  (rd_addr_q[b]),
+      .read_enable   (read_enable_q[b]),
+      .read_address  (read_address_q[b]),
       .read_data     (macro_data[b]),
-      .write_enable  (wr_en[b]),
-      .write_address (wr_addr[b]),
-      .write_data    (wr_data[b])
+      .write_enable  (write_enable[b]),
+      .write_address (write_address[b]),
+      .write_data    (write_data[b])
     );
   end
 

@@ -1,6 +1,4 @@
-// Simulation model of the kit's 128x64 two-port register file, pins as in its LEF.
-// Read: at a rising edge of rclk with ren_in, rdata_out takes the addressed word; otherwise it holds.
-// Write: at a rising edge of wclk with wen_in, the bits selected by wmask_in are written.
+// Simulation model of the kit's 128x64 two-port register file with the pins of its LEF.
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
