@@ -75,8 +75,7 @@ module omb_omm_out
   beat_t entries [2];
   logic  buffers [2];
 
-  assign incoming = '{count: in_count, level: in_level, format: in_format, last: in_last,
-                      word_index: in_word_index, id: in_id, word: in_word};
+  assign incoming = {in_count, in_level, in_format, in_last, in_word_index, in_id, in_word};
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic  entry_clk;
@@ -100,19 +99,25 @@ module omb_omm_out
   end
 
   // OUTPUT
+  beat_t head;
+  beat_t seen;
+
+  assign head = entries[read_pointer];
+  assign seen = entries[read_seen];
+
   always_comb begin
     omm_data = '0;
-    omm_data[63:0] = entries[read_pointer].word;
-    omm_data[OMM_ID_LSB +: 24] = entries[read_pointer].id;
-    omm_data[OMM_INDEX_LSB +: 7] = entries[read_pointer].word_index;
-    omm_data[OMM_LAST_BIT] = entries[read_pointer].last;
-    omm_data[OMM_FORMAT_BIT] = entries[read_pointer].format;
-    omm_data[OMM_LEVEL_LSB +: 3] = entries[read_pointer].level;
-    omm_data[OMM_COUNT_LSB +: 7] = entries[read_pointer].count;
+    omm_data[63:0] = head.word;
+    omm_data[OMM_ID_LSB +: 24] = head.id;
+    omm_data[OMM_INDEX_LSB +: 7] = head.word_index;
+    omm_data[OMM_LAST_BIT] = head.last;
+    omm_data[OMM_FORMAT_BIT] = head.format;
+    omm_data[OMM_LEVEL_LSB +: 3] = head.level;
+    omm_data[OMM_COUNT_LSB +: 7] = head.count;
   end
   assign left_valid = departed;
-  assign left_last = entries[read_seen].last;
-  assign left_count = entries[read_seen].count;
+  assign left_last = seen.last;
+  assign left_count = seen.count;
   assign left_buffer = buffers[read_seen];
 
 endmodule

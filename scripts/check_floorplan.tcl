@@ -112,6 +112,51 @@ if {$west_most == [$core xMin]} {
   finding FAIL macro_flush [format "outer macro column at %.3f um, core edge at %.3f um" [microns $west_most] [microns [$core xMin]]]
 }
 
+# MACRO LEGALITY
+set overlaps 0
+set outside 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    incr outside
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      incr overlaps
+    }
+  }
+}
+if {$overlaps == 0 && $outside == 0} {
+  finding pass macro_legal "every macro fixed inside the core, none overlapping"
+} else {
+  finding FAIL macro_legal "$outside macros outside the core or not fixed, [expr {$overlaps / 2}] overlapping pairs"
+}
+
+# SUPPLY CONNECTIONS
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected] == 0} {
+  finding pass supply_connected "every supply pin is on a supply net"
+} else {
+  finding FAIL supply_connected "[llength $unconnected] supply pins unconnected, first [lrange $unconnected 0 4]"
+}
+
 # PINS
 set band_low [expr {[$die yMin] + ([$die yMax] - [$die yMin]) / 3}]
 set band_high [expr {[$die yMin] + 2 * ([$die yMax] - [$die yMin]) / 3}]
