@@ -8,12 +8,18 @@ module omb_lane #(
   // next microtriangle
   input  logic                         in_valid,
   input  logic [2:0][29:0]             in_edge,
+  input  logic [2:0][29:0]             in_second_edge,
+  input  logic [2:0][29:0]             in_third_edge,
+  input  logic [2:0][29:0]             in_third_row_edge,
+  input  logic [2:0]                   in_window_valid,
+  input  logic [2:0]                   in_excluded,
+  input  logic [2:0][3:0]              in_column,
+  input  logic [2:0][3:0]              in_row,
   input  logic [5:0]                   in_x_low,
   input  logic [5:0]                   in_x_high,
   input  logic [5:0]                   in_y_low,
   input  logic [5:0]                   in_y_high,
   input  logic                         in_upright,
-  input  logic                         in_empty,
   input  logic                         in_slot,
   input  logic [5:0]                   in_position,
   output logic                         take,
@@ -68,17 +74,99 @@ module omb_lane #(
     excluded = m[0][EDGE_BITS-1] | m[1][EDGE_BITS-1] | m[2][EDGE_BITS-1];
   endfunction
 
+  // SLOT CONSTANTS
+  // The lane keeps its own copy of the slot constants, one cycle behind the slot registers. A slot
+  // is loaded many cycles before its first microtriangle reaches a lane, so the copy is always
+  // current when it is used.
+  logic [1:0][2:0][16:0] copy_step_x, copy_step_y;
+  logic [1:0][2:0]       copy_negative_x, copy_negative_y;
+  logic [1:0][2:0][18:0] copy_step_x3, copy_step_y3;
+  logic [1:0][2:0][19:0] copy_step_x5, copy_step_x7;
+  logic [1:0][2:0][21:0] copy_step_diagonal;
+
+  always_ff @(posedge clk) begin
+    copy_step_x <= slot_step_x;
+    copy_step_y <= slot_step_y;
+    copy_negative_x <= slot_negative_x;
+    copy_negative_y <= slot_negative_y;
+    copy_step_x3 <= slot_step_x3;
+    copy_step_y3 <= slot_step_y3;
+    copy_step_x5 <= slot_step_x5;
+    copy_step_x7 <= slot_step_x7;
+    copy_step_diagonal <= slot_step_diagonal;
+  end
+
   // WALKER
   // Edge value k of a window is the greatest value over the window of the edge function with the
-  // texel corner terms added, and a window with a negative edge value is excluded whole. Window 1
-  // is the current one and windows 2 and 3 the next two in raster order over the box. The walker
-  // asks for the first of windows 1 and 2 that is not excluded and skips a following excluded one.
-  logic               active;
-  logic               walk_slot, walk_upright;
-  logic [5:0]         walk_position, walk_x_low, walk_x_high, walk_y_low, walk_y_high;
-  logic               valid1, excluded1;
-  logic [3:0]         column1, row1;
-  logic [2:0][EDGE_BITS-1:0] edge1, row_edge1;   // row_edge1 at the first window of the row
+  // texel corner terms added, and a window with a negative edge value is excluded whole. Windows 1,
+  // 2 and 3 are the current one and the next two in raster order over the box, held in registers
+  // with their exclusion. The walker asks for the first of windows 1 and 2 that is not excluded and
+  // skips a following excluded one. Windows 4 and 5 are formed from window 3 in the same cycle, so
+  // the decision only selects between registered and precomputed windows.
+  typedef struct packed {
+    logic                      valid;
+    logic [3:0]                column;
+    logic [3:0]                row;
+    logic [2:0][EDGE_BITS-1:0] edge_value;
+  } window_t;
+
+  typedef struct packed {
+    window_t                   second;
+    window_t                   third;
+    logic [2:0][EDGE_BITS-1:0] second_row_edge;
+    logic [2:0][EDGE_BITS-1:0] third_row_edge;
+  } follow_t;
+
+  // windows n + 1 and n + 2 after window n, with the edge values at the first window of their rows
+  function automatic follow_t follow(input window_t base,
+                                     input logic [2:0][EDGE_BITS-1:0] row_edge,
+                                     input logic [3:0] first_column,
+                                     input logic [3:0] last_column,
+                                     input logic [3:0] last_row,
+                                     input logic [2:0][EDGE_BITS-1:0] step_right,
+                                     input logic [2:0][EDGE_BITS-1:0] step_down,
+                                     input logic [2:0][EDGE_BITS-1:0] step_diagonal,
+                                     input logic [2:0] negative_x,
+                                     input logic [2:0] negative_y,
+                                     input logic negative_diagonal);
+    logic [2:0][EDGE_BITS-1:0] right1, right2, down1, down2, down_right;
+    logic                      same_row2, same_row3, several_columns;
+    for (int k = 0; k < 3; k++) begin
+      right1[k] = add_step(base.edge_value[k], step_right[k], negative_x[k]);
+      right2[k] = add_step(base.edge_value[k], step_right[k] << 1, negative_x[k]);
+      down1[k] = add_step(row_edge[k], step_down[k], negative_y[k]);
+      down2[k] = add_step(row_edge[k], step_down[k] << 1, negative_y[k]);
+      down_right[k] = add_step(row_edge[k], step_diagonal[k], negative_diagonal);
+    end
+    same_row2 = base.column != last_column;
+    several_columns = first_column != last_column;
+    follow.second.valid = base.valid & (same_row2 | (base.row != last_row));
+    follow.second.column = same_row2 ? base.column + 4'd1 : first_column;
+    follow.second.row = same_row2 ? base.row : base.row + 4'd1;
+    follow.second.edge_value = same_row2 ? right1 : down1;
+    follow.second_row_edge = same_row2 ? row_edge : down1;
+    if (same_row2) begin
+      same_row3 = follow.second.column != last_column;
+      follow.third.valid = follow.second.valid & (same_row3 | (base.row != last_row));
+      follow.third.column = same_row3 ? base.column + 4'd2 : first_column;
+      follow.third.row = same_row3 ? base.row : base.row + 4'd1;
+      follow.third.edge_value = same_row3 ? right2 : down1;
+      follow.third_row_edge = same_row3 ? row_edge : down1;
+    end else begin
+      follow.third.valid = follow.second.valid & (several_columns | (follow.second.row != last_row));
+      follow.third.column = several_columns ? first_column + 4'd1 : first_column;
+      follow.third.row = several_columns ? follow.second.row : base.row + 4'd2;
+      follow.third.edge_value = several_columns ? down_right : down2;
+      follow.third_row_edge = several_columns ? down1 : down2;
+    end
+  endfunction
+
+  logic                      active;
+  logic                      walk_slot, walk_upright, walk_buffer;
+  logic [5:0]                walk_position, walk_x_low, walk_x_high, walk_y_low, walk_y_high;
+  window_t                   window1, window2, window3;
+  logic                      excluded1, excluded2, excluded3;
+  logic [2:0][EDGE_BITS-1:0] row_edge3;   // at the first window of the row of window 3
 
   logic [3:0] first_column, last_column, first_row, last_row;
   assign first_column = 4'(walk_x_low >> LOG_WIDTH);
@@ -86,68 +174,36 @@ module omb_lane #(
   assign first_row = 4'(walk_y_low >> 2);
   assign last_row = 4'(walk_y_high >> 2);
 
-  // steps
-  logic [2:0][EDGE_BITS-1:0] right1, right2, down1, down2, down_right;
+  // windows 4 and 5
+  logic [2:0][EDGE_BITS-1:0] walk_right, walk_down, walk_diagonal;
+  logic [2:0]                walk_negative_x, walk_negative_y;
+  follow_t                   following;
+  logic                      excluded4, excluded5;
+
   for (genvar k = 0; k < 3; k++) begin : g_step
-    logic          negative_x, negative_y;
-    logic [EDGE_BITS-1:0] step_right, step_down, step_diagonal;
-    assign negative_x = slot_negative_x[walk_slot][k] ^ ~walk_upright;
-    assign negative_y = slot_negative_y[walk_slot][k] ^ ~walk_upright;
-    assign step_right = EDGE_BITS'(slot_step_x[walk_slot][k]) << LOG_WIDTH;
-    assign step_down = EDGE_BITS'(slot_step_y[walk_slot][k]) << 2;
-    assign step_diagonal = EDGE_BITS'($signed(slot_step_diagonal[walk_slot][k]));
-    assign right1[k]  = add_step(edge1[k], step_right, negative_x);
-    assign right2[k] = add_step(edge1[k], step_right << 1, negative_x);
-    assign down1[k]  = add_step(row_edge1[k], step_down, negative_y);
-    assign down2[k] = add_step(row_edge1[k], step_down << 1, negative_y);
-    assign down_right[k] = add_step(row_edge1[k], step_diagonal, ~walk_upright);
+    assign walk_negative_x[k] = copy_negative_x[walk_slot][k] ^ ~walk_upright;
+    assign walk_negative_y[k] = copy_negative_y[walk_slot][k] ^ ~walk_upright;
+    assign walk_right[k] = EDGE_BITS'(copy_step_x[walk_slot][k]) << LOG_WIDTH;
+    assign walk_down[k] = EDGE_BITS'(copy_step_y[walk_slot][k]) << 2;
+    assign walk_diagonal[k] = EDGE_BITS'($signed(copy_step_diagonal[walk_slot][k]));
   end
 
-  // windows 2 and 3
-  logic               valid2, valid3, excluded2, excluded3, same_row2, same_row3, several_columns;
-  logic [3:0]         column2, row2, column3, row3;
-  logic [2:0][EDGE_BITS-1:0] edge2, edge3, row_edge2, row_edge3;
-
-  assign same_row2 = (column1 != last_column);
-  assign several_columns = (first_column != last_column);
-  assign valid2 = valid1 & (same_row2 | (row1 != last_row));
-  assign column2 = same_row2 ? column1 + 4'd1 : first_column;
-  assign row2 = same_row2 ? row1 : row1 + 4'd1;
-  assign edge2 = same_row2 ? right1 : down1;
-  assign row_edge2 = same_row2 ? row_edge1 : down1;
-
-  always_comb begin
-    if (same_row2) begin
-      same_row3 = (column2 != last_column);
-      valid3 = valid2 & (same_row3 | (row1 != last_row));
-      column3 = same_row3 ? column1 + 4'd2 : first_column;
-      row3 = same_row3 ? row1 : row1 + 4'd1;
-      edge3 = same_row3 ? right2 : down1;
-      row_edge3 = same_row3 ? row_edge1 : down1;
-    end else begin
-      same_row3 = several_columns;
-      valid3 = valid2 & (several_columns | (row2 != last_row));
-      column3 = several_columns ? first_column + 4'd1 : first_column;
-      row3 = several_columns ? row2 : row1 + 4'd2;
-      edge3 = several_columns ? down_right : down2;
-      row_edge3 = several_columns ? down1 : down2;
-    end
-  end
-
-  assign excluded2 = excluded(edge2);
-  assign excluded3 = excluded(edge3);
+  assign following = follow(window3, row_edge3, first_column, last_column, last_row,
+                            walk_right, walk_down, walk_diagonal, walk_negative_x, walk_negative_y, ~walk_upright);
+  assign excluded4 = excluded(following.second.edge_value);
+  assign excluded5 = excluded(following.third.edge_value);
 
   // decision
   logic want1, want2, proceed, finished, issue2, token_valid;
-  assign want1 = active & valid1 & ~excluded1;
-  assign want2 = active & valid2 & ~excluded2;
+  assign want1 = active & window1.valid & ~excluded1;
+  assign want2 = active & window2.valid & ~excluded2;
   assign request = want1 | want2;
-  assign request_x = want1 ? column1 : column2;
-  assign request_y = want1 ? row1 : row2;
-  assign request_buffer = slot_buffer[walk_slot];
+  assign request_x = want1 ? window1.column : window2.column;
+  assign request_y = want1 ? window1.row : window2.row;
+  assign request_buffer = walk_buffer;
   assign proceed = active & (~request | grant);
-  assign finished = want1 ? (~valid2 | (excluded2 & ~valid3)) : ~valid3;
-  assign issue2 = want1 & valid2 & ~excluded2;
+  assign finished = want1 ? (~window2.valid | (excluded2 & ~window3.valid)) : ~window3.valid;
+  assign issue2 = want1 & window2.valid & ~excluded2;
   assign take = in_valid & (~active | (proceed & finished));
   assign token_valid = proceed & (request | finished);
 
@@ -161,30 +217,39 @@ module omb_lane #(
     if (take) begin
       walk_slot <= in_slot;
       walk_upright <= in_upright;
+      walk_buffer <= slot_buffer[in_slot];
       walk_position <= in_position;
       walk_x_low <= in_x_low;
       walk_x_high <= in_x_high;
       walk_y_low <= in_y_low;
       walk_y_high <= in_y_high;
-      valid1 <= ~in_empty;
-      excluded1 <= excluded(in_edge);
-      column1 <= 4'(in_x_low >> LOG_WIDTH);
-      row1 <= 4'(in_y_low >> 2);
-      edge1 <= in_edge;
-      row_edge1 <= in_edge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      window1 <= {in_window_valid[0], in_column[0], in_row[0], in_edge};
+      window2 <= {in_window_valid[1], in_column[1], in_row[1], in_second_edge};
+      window3 <= {in_window_valid[2], in_column[2], in_row[2], in_third_edge};
+      {excluded3, excluded2, excluded1} <= in_excluded;
+      row_edge3 <= in_third_row_edge;
     end else if (proceed & ~finished) begin
       if (issue2) begin
+        window1 <= window2;
+        window2 <= window3;
+        window3 <= following.second;
         excluded1 <= 1'b0;
-        column1 <= column2;
-        row1 <= row2;
-        edge1 <= edge2;
-        row_edge1 <= row_edge2;
+        excluded2 <= excluded3;
+        excluded3 <= excluded4;
+        row_edge3 <= following.second_row_edge;
       end else begin
+        window1 <= window3;
+        window2 <= following.second;
+        window3 <= following.third;
         excluded1 <= excluded3;
-        column1 <= column3;
-        row1 <= row3;
-        edge1 <= edge3;
-        row_edge1 <= row_edge3;
+        excluded2 <= excluded4;
+        excluded3 <= excluded5;
+        row_edge3 <= following.third_row_edge;
       end
     end
   end
@@ -224,7 +289,7 @@ module omb_lane #(
     stage1_upright <= walk_upright;
     stage1_position <= walk_position;
     stage1_group <= (WINDOW_WIDTH == 8) ? {1'b0, request_x[0] ^ request_y[0]} : {request_x[1] ^ request_y[0], request_x[0]};
-    stage1_edge <= want1 ? edge1 : edge2;
+    stage1_edge <= want1 ? window1.edge_value : window2.edge_value;
     stage1_column_mask <= column_mask_next;
     stage1_row_mask <= row_mask_next;
   end
@@ -244,12 +309,12 @@ module omb_lane #(
     logic          negative_y;
     logic [ROW_BITS-1:0] clamped;
     logic [3:0][ROW_BITS-1:0] multiple_y;
-    assign negative_y = slot_negative_y[stage1_slot][k] ^ ~stage1_upright;
+    assign negative_y = copy_negative_y[stage1_slot][k] ^ ~stage1_upright;
     assign clamped = (stage1_edge[k] >= EDGE_LIMIT) ? ROW_BITS'(EDGE_LIMIT) : ROW_BITS'(stage1_edge[k]);
     assign multiple_y[0] = '0;
-    assign multiple_y[1] = ROW_BITS'(slot_step_y[stage1_slot][k]);
-    assign multiple_y[2] = ROW_BITS'(slot_step_y[stage1_slot][k]) << 1;
-    assign multiple_y[3] = ROW_BITS'(slot_step_y3[stage1_slot][k]);
+    assign multiple_y[1] = ROW_BITS'(copy_step_y[stage1_slot][k]);
+    assign multiple_y[2] = ROW_BITS'(copy_step_y[stage1_slot][k]) << 1;
+    assign multiple_y[3] = ROW_BITS'(copy_step_y3[stage1_slot][k]);
     for (genvar j = 0; j < 4; j++) begin : g_row
       assign row_value_next[k][j] = clamped - (negative_y ? multiple_y[j] : multiple_y[3-j]);
     end
@@ -282,15 +347,15 @@ module omb_lane #(
   for (genvar k = 0; k < 3; k++) begin : g_pass
     logic          negative_x;
     logic [7:0][ROW_BITS-1:0] multiple_x;
-    assign negative_x = slot_negative_x[stage2_slot][k] ^ ~stage2_upright;
+    assign negative_x = copy_negative_x[stage2_slot][k] ^ ~stage2_upright;
     assign multiple_x[0] = '0;
-    assign multiple_x[1] = ROW_BITS'(slot_step_x[stage2_slot][k]);
-    assign multiple_x[2] = ROW_BITS'(slot_step_x[stage2_slot][k]) << 1;
-    assign multiple_x[3] = ROW_BITS'(slot_step_x3[stage2_slot][k]);
-    assign multiple_x[4] = ROW_BITS'(slot_step_x[stage2_slot][k]) << 2;
-    assign multiple_x[5] = ROW_BITS'(slot_step_x5[stage2_slot][k]);
-    assign multiple_x[6] = ROW_BITS'(slot_step_x3[stage2_slot][k]) << 1;
-    assign multiple_x[7] = ROW_BITS'(slot_step_x7[stage2_slot][k]);
+    assign multiple_x[1] = ROW_BITS'(copy_step_x[stage2_slot][k]);
+    assign multiple_x[2] = ROW_BITS'(copy_step_x[stage2_slot][k]) << 1;
+    assign multiple_x[3] = ROW_BITS'(copy_step_x3[stage2_slot][k]);
+    assign multiple_x[4] = ROW_BITS'(copy_step_x[stage2_slot][k]) << 2;
+    assign multiple_x[5] = ROW_BITS'(copy_step_x5[stage2_slot][k]);
+    assign multiple_x[6] = ROW_BITS'(copy_step_x3[stage2_slot][k]) << 1;
+    assign multiple_x[7] = ROW_BITS'(copy_step_x7[stage2_slot][k]);
     for (genvar j = 0; j < 4; j++) begin : g_j
       for (genvar i = 0; i < WINDOW_WIDTH; i++) begin : g_i
         assign passes[k][j*WINDOW_WIDTH+i] = $signed(stage2_row_value[k][j]) >= $signed(negative_x ? multiple_x[i] : multiple_x[WINDOW_WIDTH-1-i]);

@@ -11,6 +11,7 @@ module omb_mt_step #(
   input  logic [2:0][41:0]      head_scaled_weight,  // 64 Gk(0, 0)
   input  logic [39:0]           head_area,        // |D| 2^(6 - L)
   input  logic [11:0]           head_first,
+  input  logic [6:0]            head_count,
   input  logic [2:0]            head_level,
   input  logic [22:0]           head_e1x,
   input  logic [22:0]           head_e1y,
@@ -20,34 +21,33 @@ module omb_mt_step #(
   input  logic [1:0]            slot_load,
 
   // slot edge registers
-  input  logic [1:0][39:0]      slot_area,
-  input  logic [1:0][2:0]       slot_level,
-  input  logic [1:0][22:0]      slot_e1x,
-  input  logic [1:0][22:0]      slot_e1y,
-  input  logic [1:0][22:0]      slot_e2x,
-  input  logic [1:0][22:0]      slot_e2y,
   input  logic [1:0][3:0][24:0] slot_box_x,
   input  logic [1:0][3:0][24:0] slot_box_y,
   input  logic [1:0][2:0][16:0] slot_step_x,
   input  logic [1:0][2:0][16:0] slot_step_y,
   input  logic [1:0][2:0][18:0] slot_step_x3,
   input  logic [1:0][2:0][18:0] slot_step_y3,
+  input  logic [1:0][2:0][21:0] slot_step_diagonal,
   input  logic [1:0][2:0]       slot_negative_x,
   input  logic [1:0][2:0]       slot_negative_y,
   input  logic [1:0]            slot_degenerate,
-  input  logic [1:0][6:0]       slot_count,
-  input  logic [1:0][11:0]      slot_first,
 
   // one microtriangle per lane
   output logic [1:0]            out_valid,
   input  logic [1:0]            out_take,
   output logic [1:0][2:0][29:0] out_edge,
+  output logic [1:0][2:0][29:0] out_second_edge,
+  output logic [1:0][2:0][29:0] out_third_edge,
+  output logic [1:0][2:0][29:0] out_third_row_edge,
+  output logic [1:0][2:0]       out_window_valid,
+  output logic [1:0][2:0]       out_excluded,
+  output logic [1:0][2:0][3:0]  out_column,
+  output logic [1:0][2:0][3:0]  out_row,
   output logic [1:0][5:0]       out_x_low,
   output logic [1:0][5:0]       out_x_high,
   output logic [1:0][5:0]       out_y_low,
   output logic [1:0][5:0]       out_y_high,
   output logic [1:0]            out_upright,
-  output logic [1:0]            out_empty,
   output logic [1:0]            out_slot,
   output logic [1:0][5:0]       out_position
 );
@@ -236,6 +236,38 @@ module omb_mt_step #(
     end
   end
 
+  // JOB CONSTANTS
+  // The stepper keeps its own copies of the constants of the job being started and of the job being
+  // stepped, so that its stepping loop does not select them from the slots. The start copies are
+  // taken from the FIFO head as it is loaded, and the value one step after the start is formed
+  // while the start values wait for the load.
+  logic [39:0] start_job_area;
+  logic [22:0] start_job_e1x, start_job_e1y, start_job_e2x, start_job_e2y;
+  logic [2:0]  start_job_level;
+  logic [11:0] start_job_first;
+  logic [6:0]  start_job_count;
+  value_t      start_second_value;
+
+  always_ff @(posedge clk) begin
+    if (slot_load != 2'b00) begin
+      start_job_area <= head_area;
+      start_job_e1x <= head_e1x;
+      start_job_e1y <= head_e1y;
+      start_job_e2x <= head_e2x;
+      start_job_e2y <= head_e2y;
+      start_job_level <= head_level;
+      start_job_first <= head_first;
+      start_job_count <= head_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_ready) begin
+      start_second_value <= step_value(start_value, start_coord[0][14:0], start_coord[1][14:0], head_area,
+                                       head_e1x, head_e1y, head_e2x, head_e2y);
+    end
+  end
+
   // ALLOCATION
   logic         active;          // current holds the job being stepped
   logic         current;         // slot of that job
@@ -246,11 +278,13 @@ module omb_mt_step #(
   logic [1:0]   advance;         // stream l can take a microtriangle
   logic         last;            // position is the last of the job
   logic         last_next;       // the position after it is the last
-  logic [6:0]   count;
+  logic [39:0]  area;            // constants of the current job
+  logic [22:0]  e1x, e1y, e2x, e2y;
+  logic [2:0]   level;
+  logic [6:0]   last_position, next_to_last_position;
 
-  assign count = slot_count[current];
-  assign last = 7'(position) + 7'd1 == count;
-  assign last_next = 7'(position) + 7'd2 == count;
+  assign last = 7'(position) == last_position;
+  assign last_next = 7'(position) == next_to_last_position;
 
   logic   second_available;
   logic   give_first, give_second;
@@ -264,28 +298,13 @@ module omb_mt_step #(
   assign give = {give_second, give_first};
 
   // candidates for the next state
-  logic   [39:0] area;
-  logic   [22:0] e1x, e1y, e2x, e2y;
-  value_t        one_step, two_steps;
-  coord_t        coord_plus3, coord_plus4;
+  value_t one_step, two_steps;
+  coord_t coord_plus3, coord_plus4;
 
-  always_comb begin
-    area = slot_area[current];
-    e1x = slot_e1x[current];
-    e1y = slot_e1y[current];
-    e2x = slot_e2x[current];
-    e2y = slot_e2y[current];
-    if (last) begin
-      one_step = step_value(start_value, start_coord[0][14:0], start_coord[1][14:0], slot_area[start_slot],
-                            slot_e1x[start_slot], slot_e1y[start_slot], slot_e2x[start_slot],
-                            slot_e2y[start_slot]);
-    end else begin
-      one_step = step_value(value, coord[0][14:0], coord[1][14:0], area, e1x, e1y, e2x, e2y);
-    end
-    two_steps = step_value(value, coord[0][14:0], coord[2][14:0], area, e1x, e1y, e2x, e2y);
-    coord_plus3 = coord_of(bird(index + 12'd3, slot_level[current]));
-    coord_plus4 = coord_of(bird(index + 12'd4, slot_level[current]));
-  end
+  assign one_step = step_value(value, coord[0][14:0], coord[1][14:0], area, e1x, e1y, e2x, e2y);
+  assign two_steps = step_value(value, coord[0][14:0], coord[2][14:0], area, e1x, e1y, e2x, e2y);
+  assign coord_plus3 = coord_of(bird(index + 12'd3, level));
+  assign coord_plus4 = coord_of(bird(index + 12'd4, level));
 
   // microtriangles given this cycle
   value_t     first_value, second_value;
@@ -322,18 +341,18 @@ module omb_mt_step #(
       active_next = 1'b1;
       current_next = start_slot;
       position_next = '0;
-      index_next = slot_first[start_slot];
+      index_next = start_job_first;
       value_next = start_value;
       coord_next = start_coord[2:0];
     end else if ((given == 2'd1 && last) || (given == 2'd2 && last_next)) begin
       active_next = 1'b0;
     end else if (given == 2'd2 && last) begin
       start_taken = 1'b1;
-      active_next = slot_count[start_slot] != 7'd1;
+      active_next = start_job_count != 7'd1;
       current_next = start_slot;
       position_next = 6'd1;
-      index_next = slot_first[start_slot] + 12'd1;
-      value_next = one_step;
+      index_next = start_job_first + 12'd1;
+      value_next = start_second_value;
       coord_next = start_coord[3:1];
     end else if (given == 2'd1) begin
       position_next = position + 6'd1;
@@ -361,29 +380,133 @@ module omb_mt_step #(
     coord <= coord_next;
   end
 
+  always_ff @(posedge clk) begin
+    if (start_taken) begin
+      area <= start_job_area;
+      e1x <= start_job_e1x;
+      e1y <= start_job_e1y;
+      e2x <= start_job_e2x;
+      e2y <= start_job_e2y;
+      level <= start_job_level;
+      last_position <= start_job_count - 7'd1;
+      next_to_last_position <= start_job_count - 7'd2;
+    end
+  end
+
+  // FOLLOWING WINDOWS
+  // Windows n + 1 and n + 2 in raster order over the box after window n, with the edge values at
+  // the first window of each one's row.
+  typedef struct packed {
+    logic                      valid;
+    logic [3:0]                column;
+    logic [3:0]                row;
+    logic [2:0][EDGE_BITS-1:0] edge_value;
+  } window_t;
+
+  typedef struct packed {
+    window_t                   second;
+    window_t                   third;
+    logic [2:0][EDGE_BITS-1:0] second_row_edge;
+    logic [2:0][EDGE_BITS-1:0] third_row_edge;
+  } follow_t;
+
+  function automatic logic [EDGE_BITS-1:0] add_step(input logic [EDGE_BITS-1:0] m,
+                                                    input logic [EDGE_BITS-1:0] x,
+                                                    input logic negative);
+    add_step = m + (x ^ {EDGE_BITS{negative}}) + EDGE_BITS'(negative);
+  endfunction
+
+  function automatic logic excluded(input logic [2:0][EDGE_BITS-1:0] m);
+    excluded = m[0][EDGE_BITS-1] | m[1][EDGE_BITS-1] | m[2][EDGE_BITS-1];
+  endfunction
+
+  function automatic follow_t follow(input window_t base,
+                                     input logic [2:0][EDGE_BITS-1:0] row_edge,
+                                     input logic [3:0] first_column,
+                                     input logic [3:0] last_column,
+                                     input logic [3:0] last_row,
+                                     input logic [2:0][EDGE_BITS-1:0] step_right,
+                                     input logic [2:0][EDGE_BITS-1:0] step_down,
+                                     input logic [2:0][EDGE_BITS-1:0] step_diagonal,
+                                     input logic [2:0] negative_x,
+                                     input logic [2:0] negative_y,
+                                     input logic negative_diagonal);
+    logic [2:0][EDGE_BITS-1:0] right1, right2, down1, down2, down_right;
+    logic                      same_row2, same_row3, several_columns;
+    for (int k = 0; k < 3; k++) begin
+      right1[k] = add_step(base.edge_value[k], step_right[k], negative_x[k]);
+      right2[k] = add_step(base.edge_value[k], step_right[k] << 1, negative_x[k]);
+      down1[k] = add_step(row_edge[k], step_down[k], negative_y[k]);
+      down2[k] = add_step(row_edge[k], step_down[k] << 1, negative_y[k]);
+      down_right[k] = add_step(row_edge[k], step_diagonal[k], negative_diagonal);
+    end
+    same_row2 = base.column != last_column;
+    several_columns = first_column != last_column;
+    follow.second.valid = base.valid & (same_row2 | (base.row != last_row));
+    follow.second.column = same_row2 ? base.column + 4'd1 : first_column;
+    follow.second.row = same_row2 ? base.row : base.row + 4'd1;
+    follow.second.edge_value = same_row2 ? right1 : down1;
+    follow.second_row_edge = same_row2 ? row_edge : down1;
+    if (same_row2) begin
+      same_row3 = follow.second.column != last_column;
+      follow.third.valid = follow.second.valid & (same_row3 | (base.row != last_row));
+      follow.third.column = same_row3 ? base.column + 4'd2 : first_column;
+      follow.third.row = same_row3 ? base.row : base.row + 4'd1;
+      follow.third.edge_value = same_row3 ? right2 : down1;
+      follow.third_row_edge = same_row3 ? row_edge : down1;
+    end else begin
+      follow.third.valid = follow.second.valid & (several_columns | (follow.second.row != last_row));
+      follow.third.column = several_columns ? first_column + 4'd1 : first_column;
+      follow.third.row = several_columns ? follow.second.row : base.row + 4'd2;
+      follow.third.edge_value = several_columns ? down_right : down2;
+      follow.third_row_edge = several_columns ? down1 : down2;
+    end
+  endfunction
+
   // STREAMS
+  // Each stream runs range, select, box, offset, edge and window stages and a skid register, all
+  // advancing together.
   for (genvar l = 0; l < 2; l++) begin : g_stream
-    logic [3:0] gated_clk;
+    logic [6:0] gated_clk;
 
     logic       range_valid, range_slot, range_upright;
     logic [5:0] range_position;
     value_t     range_value;
 
+    logic                  select_valid, select_slot, select_upright, select_degenerate;
+    logic [5:0]            select_position;
+    logic [2:0][27:0]      select_edge;
+    logic [3:0][24:0]      select_offset;   // x low, x high, y low, y high
+    logic [SUM_BITS-1:0]   select_sum_x, select_sum_y;
+
     logic                  box_valid, box_slot, box_upright, box_empty;
     logic [5:0]            box_position, box_x_low, box_x_high, box_y_low, box_y_high;
     logic [2:0][27:0]      box_edge;
+
+    logic                      offset_valid, offset_slot, offset_upright, offset_empty;
+    logic [5:0]                offset_position, offset_x_low, offset_x_high, offset_y_low, offset_y_high;
+    logic [2:0][27:0]          offset_edge;
+    logic [2:0][EDGE_BITS-1:0] offset_x, offset_y;
 
     logic                      edge_valid, edge_slot, edge_upright, edge_empty;
     logic [5:0]                edge_position, edge_x_low, edge_x_high, edge_y_low, edge_y_high;
     logic [2:0][EDGE_BITS-1:0] edge_value;
 
-    logic                      skid_valid, skid_slot, skid_upright, skid_empty;
+    logic                      window_valid, window_slot, window_upright;
+    logic [5:0]                window_position, window_x_low, window_x_high, window_y_low, window_y_high;
+    window_t [2:0]             window;
+    logic [2:0]                window_excluded;
+    logic [2:0][EDGE_BITS-1:0] window_row_edge;
+
+    logic                      skid_valid, skid_slot, skid_upright;
     logic [5:0]                skid_position, skid_x_low, skid_x_high, skid_y_low, skid_y_high;
-    logic [2:0][EDGE_BITS-1:0] skid_value;
+    window_t [2:0]             skid_window;
+    logic [2:0]                skid_excluded;
+    logic [2:0][EDGE_BITS-1:0] skid_row_edge;
 
     assign advance[l] = ~skid_valid;
 
-    for (genvar g = 0; g < 4; g++) begin : g_gate
+    for (genvar g = 0; g < 7; g++) begin : g_gate
       omb_clock_gate u_gate (
         .clk         (clk),
         .enable      (advance[l]),
@@ -396,14 +519,20 @@ module omb_mt_step #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         range_valid <= 1'b0;
+        select_valid <= 1'b0;
         box_valid <= 1'b0;
+        offset_valid <= 1'b0;
         edge_valid <= 1'b0;
+        window_valid <= 1'b0;
         skid_valid <= 1'b0;
       end else if (advance[l]) begin
         range_valid <= give[l];
-        box_valid <= range_valid;
-        edge_valid <= box_valid;
-        skid_valid <= edge_valid & ~out_take[l];
+        select_valid <= range_valid;
+        box_valid <= select_valid;
+        offset_valid <= box_valid;
+        edge_valid <= offset_valid;
+        window_valid <= edge_valid;
+        skid_valid <= window_valid & ~out_take[l];
       end else begin
         skid_valid <= ~out_take[l];
       end
@@ -424,35 +553,53 @@ module omb_mt_step #(
       range_value <= take_second ? second_value : first_value;
     end
 
-    // EDGE VALUES AT TEXEL (0, 0) AND BOX
+    // EDGE VALUES AT TEXEL (0, 0) AND BOX OFFSETS OF THE SLOT
     // An inverted microtriangle needs floor(-range / 2^14), which is the complement of the
     // shifted range plus one when the bits shifted out are all zero.
-    logic [2:0][27:0] box_edge_next;
-    logic [5:0]       x_low_next, x_high_next, y_low_next, y_high_next;
-    logic             empty_next;
+    logic [2:0][27:0] select_edge_next;
 
     always_comb begin
       logic signed [RANGE_BITS-1:0] range;
       logic [27:0]                  shifted;
       logic                         exact;
-      logic signed [24:0]           x_low, x_high, y_low, y_high;
-      logic signed [16:0]           x_low_texel, x_high_texel, y_low_texel, y_high_texel;
       for (int k = 0; k < 3; k++) begin
         range = range_value.range[k];
         shifted = 28'(range >>> 14);
         exact = range[13:0] == '0;
-        box_edge_next[k] = range_upright ? shifted : ~shifted + 28'(exact);
+        select_edge_next[k] = range_upright ? shifted : ~shifted + 28'(exact);
       end
+    end
 
-      x_low = $signed(slot_box_x[range_slot][{1'b0, ~range_upright}]) + $signed(range_value.sum_x);
-      x_high = $signed(slot_box_x[range_slot][{1'b1, ~range_upright}]) + $signed(range_value.sum_x);
-      y_low = $signed(slot_box_y[range_slot][{1'b0, ~range_upright}]) + $signed(range_value.sum_y);
-      y_high = $signed(slot_box_y[range_slot][{1'b1, ~range_upright}]) + $signed(range_value.sum_y);
+    always_ff @(posedge gated_clk[1]) begin
+      select_slot <= range_slot;
+      select_position <= range_position;
+      select_upright <= range_upright;
+      select_degenerate <= slot_degenerate[range_slot];
+      select_edge <= select_edge_next;
+      select_offset[0] <= slot_box_x[range_slot][{1'b0, ~range_upright}];
+      select_offset[1] <= slot_box_x[range_slot][{1'b1, ~range_upright}];
+      select_offset[2] <= slot_box_y[range_slot][{1'b0, ~range_upright}];
+      select_offset[3] <= slot_box_y[range_slot][{1'b1, ~range_upright}];
+      select_sum_x <= range_value.sum_x;
+      select_sum_y <= range_value.sum_y;
+    end
+
+    // BOX
+    logic [5:0] x_low_next, x_high_next, y_low_next, y_high_next;
+    logic       empty_next;
+
+    always_comb begin
+      logic signed [24:0] x_low, x_high, y_low, y_high;
+      logic signed [16:0] x_low_texel, x_high_texel, y_low_texel, y_high_texel;
+      x_low = $signed(select_offset[0]) + $signed(select_sum_x);
+      x_high = $signed(select_offset[1]) + $signed(select_sum_x);
+      y_low = $signed(select_offset[2]) + $signed(select_sum_y);
+      y_high = $signed(select_offset[3]) + $signed(select_sum_y);
       x_low_texel = 17'(x_low >>> 14);
       x_high_texel = 17'(x_high >>> 14);
       y_low_texel = 17'(y_low >>> 14);
       y_high_texel = 17'(y_high >>> 14);
-      empty_next = slot_degenerate[range_slot] | x_high_texel[16] | y_high_texel[16]
+      empty_next = select_degenerate | x_high_texel[16] | y_high_texel[16]
                  | (!x_low_texel[16] && x_low_texel[15:6] != 0)
                  | (!y_low_texel[16] && y_low_texel[15:6] != 0);
       x_low_next = x_low_texel[16] ? 6'd0 : x_low_texel[5:0];
@@ -461,11 +608,11 @@ module omb_mt_step #(
       y_high_next = (y_high_texel[15:6] != 0) ? 6'd63 : y_high_texel[5:0];
     end
 
-    always_ff @(posedge gated_clk[1]) begin
-      box_slot <= range_slot;
-      box_position <= range_position;
-      box_upright <= range_upright;
-      box_edge <= box_edge_next;
+    always_ff @(posedge gated_clk[2]) begin
+      box_slot <= select_slot;
+      box_position <= select_position;
+      box_upright <= select_upright;
+      box_edge <= select_edge;
       box_empty <= empty_next;
       box_x_low <= x_low_next;
       box_x_high <= x_high_next;
@@ -473,17 +620,17 @@ module omb_mt_step #(
       box_y_high <= y_high_next;
     end
 
-    // EDGE VALUES AT THE FIRST WINDOW
+    // OFFSETS OF THE FIRST WINDOW
     // The window column and row (u, v) scale the steps through multiples 0 to 3 of |A| and |B| in
     // two digits of base four. A positive step adds one column or row for the window corner.
-    logic [2:0][EDGE_BITS-1:0] edge_next;
+    logic [2:0][EDGE_BITS-1:0] offset_x_next, offset_y_next;
 
     always_comb begin
-      logic [3:0]                column, row;
-      logic [4:0]                count_x, count_y;
-      logic                      negative_x, negative_y;
-      logic [3:0][21:0]          multiple_x, multiple_y;
-      logic [EDGE_BITS-1:0]      low_x, high_x, low_y, high_y;
+      logic [3:0]           column, row;
+      logic [4:0]           count_x, count_y;
+      logic                 negative_x, negative_y;
+      logic [3:0][21:0]     multiple_x, multiple_y;
+      logic [EDGE_BITS-1:0] low_x, high_x, low_y, high_y;
       column = 4'(box_x_low >> LOG_WIDTH);
       row = box_y_low[5:2];
       for (int k = 0; k < 3; k++) begin
@@ -505,49 +652,125 @@ module omb_mt_step #(
         low_y = EDGE_BITS'(multiple_y[count_y[1:0]]) << 2;
         high_y = count_y[4] ? EDGE_BITS'(slot_step_y[box_slot][k]) << 6
                             : EDGE_BITS'(multiple_y[count_y[3:2]]) << 4;
-        edge_next[k] = EDGE_BITS'($signed(box_edge[k]))
-                     + (low_x ^ {EDGE_BITS{negative_x}}) + (high_x ^ {EDGE_BITS{negative_x}})
-                     + (low_y ^ {EDGE_BITS{negative_y}}) + (high_y ^ {EDGE_BITS{negative_y}})
-                     + EDGE_BITS'({negative_x, 1'b0}) + EDGE_BITS'({negative_y, 1'b0});
+        offset_x_next[k] = (low_x ^ {EDGE_BITS{negative_x}}) + (high_x ^ {EDGE_BITS{negative_x}})
+                         + EDGE_BITS'({negative_x, 1'b0});
+        offset_y_next[k] = (low_y ^ {EDGE_BITS{negative_y}}) + (high_y ^ {EDGE_BITS{negative_y}})
+                         + EDGE_BITS'({negative_y, 1'b0});
       end
     end
 
-    always_ff @(posedge gated_clk[2]) begin
-      edge_slot <= box_slot;
-      edge_position <= box_position;
-      edge_upright <= box_upright;
+    always_ff @(posedge gated_clk[3]) begin
+      offset_slot <= box_slot;
+      offset_position <= box_position;
+      offset_upright <= box_upright;
+      offset_edge <= box_edge;
+      offset_x <= offset_x_next;
+      offset_y <= offset_y_next;
+      offset_empty <= box_empty;
+      offset_x_low <= box_x_low;
+      offset_x_high <= box_x_high;
+      offset_y_low <= box_y_low;
+      offset_y_high <= box_y_high;
+    end
+
+    // EDGE VALUES AT THE FIRST WINDOW
+    logic [2:0][EDGE_BITS-1:0] edge_next;
+
+    for (genvar k = 0; k < 3; k++) begin : g_edge
+      assign edge_next[k] = EDGE_BITS'($signed(offset_edge[k])) + offset_x[k] + offset_y[k];
+    end
+
+    always_ff @(posedge gated_clk[4]) begin
+      edge_slot <= offset_slot;
+      edge_position <= offset_position;
+      edge_upright <= offset_upright;
       edge_value <= edge_next;
-      edge_empty <= box_empty;
-      edge_x_low <= box_x_low;
-      edge_x_high <= box_x_high;
-      edge_y_low <= box_y_low;
-      edge_y_high <= box_y_high;
+      edge_empty <= offset_empty;
+      edge_x_low <= offset_x_low;
+      edge_x_high <= offset_x_high;
+      edge_y_low <= offset_y_low;
+      edge_y_high <= offset_y_high;
+    end
+
+    // FIRST THREE WINDOWS
+    window_t                   first_window;
+    /* verilator lint_off UNUSEDSIGNAL */
+    follow_t                   following;   // row edge of the second window is not needed here
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0]                first_column, last_column, last_row;
+    logic [2:0][EDGE_BITS-1:0] step_right, step_down, step_diagonal;
+    logic [2:0]                negative_x, negative_y;
+
+    assign first_column = 4'(edge_x_low >> LOG_WIDTH);
+    assign last_column = 4'(edge_x_high >> LOG_WIDTH);
+    assign last_row = 4'(edge_y_high >> 2);
+    assign first_window.valid = ~edge_empty;
+    assign first_window.column = first_column;
+    assign first_window.row = 4'(edge_y_low >> 2);
+    assign first_window.edge_value = edge_value;
+
+    for (genvar k = 0; k < 3; k++) begin : g_window_step
+      assign negative_x[k] = slot_negative_x[edge_slot][k] ^ ~edge_upright;
+      assign negative_y[k] = slot_negative_y[edge_slot][k] ^ ~edge_upright;
+      assign step_right[k] = EDGE_BITS'(slot_step_x[edge_slot][k]) << LOG_WIDTH;
+      assign step_down[k] = EDGE_BITS'(slot_step_y[edge_slot][k]) << 2;
+      assign step_diagonal[k] = EDGE_BITS'($signed(slot_step_diagonal[edge_slot][k]));
+    end
+
+    assign following = follow(first_window, edge_value, first_column, last_column, last_row,
+                              step_right, step_down, step_diagonal, negative_x, negative_y, ~edge_upright);
+
+    always_ff @(posedge gated_clk[5]) begin
+      window_slot <= edge_slot;
+      window_position <= edge_position;
+      window_upright <= edge_upright;
+      window_x_low <= edge_x_low;
+      window_x_high <= edge_x_high;
+      window_y_low <= edge_y_low;
+      window_y_high <= edge_y_high;
+      window <= {following.third, following.second, first_window};
+      window_excluded <= {excluded(following.third.edge_value), excluded(following.second.edge_value),
+                          excluded(edge_value)};
+      window_row_edge <= following.third_row_edge;
     end
 
     // SKID REGISTER
     // Copy of the last stage while the stream advances, used when the lane did not take it.
-    always_ff @(posedge gated_clk[3]) begin
-      skid_slot <= edge_slot;
-      skid_position <= edge_position;
-      skid_upright <= edge_upright;
-      skid_value <= edge_value;
-      skid_empty <= edge_empty;
-      skid_x_low <= edge_x_low;
-      skid_x_high <= edge_x_high;
-      skid_y_low <= edge_y_low;
-      skid_y_high <= edge_y_high;
+    always_ff @(posedge gated_clk[6]) begin
+      skid_slot <= window_slot;
+      skid_position <= window_position;
+      skid_upright <= window_upright;
+      skid_x_low <= window_x_low;
+      skid_x_high <= window_x_high;
+      skid_y_low <= window_y_low;
+      skid_y_high <= window_y_high;
+      skid_window <= window;
+      skid_excluded <= window_excluded;
+      skid_row_edge <= window_row_edge;
     end
 
-    assign out_valid[l] = skid_valid | edge_valid;
-    assign out_slot[l] = skid_valid ? skid_slot : edge_slot;
-    assign out_position[l] = skid_valid ? skid_position : edge_position;
-    assign out_upright[l] = skid_valid ? skid_upright : edge_upright;
-    assign out_edge[l] = skid_valid ? skid_value : edge_value;
-    assign out_empty[l] = skid_valid ? skid_empty : edge_empty;
-    assign out_x_low[l] = skid_valid ? skid_x_low : edge_x_low;
-    assign out_x_high[l] = skid_valid ? skid_x_high : edge_x_high;
-    assign out_y_low[l] = skid_valid ? skid_y_low : edge_y_low;
-    assign out_y_high[l] = skid_valid ? skid_y_high : edge_y_high;
+    window_t [2:0] out_window;
+
+    assign out_window = skid_valid ? skid_window : window;
+    assign out_valid[l] = skid_valid | window_valid;
+    assign out_slot[l] = skid_valid ? skid_slot : window_slot;
+    assign out_position[l] = skid_valid ? skid_position : window_position;
+    assign out_upright[l] = skid_valid ? skid_upright : window_upright;
+    assign out_x_low[l] = skid_valid ? skid_x_low : window_x_low;
+    assign out_x_high[l] = skid_valid ? skid_x_high : window_x_high;
+    assign out_y_low[l] = skid_valid ? skid_y_low : window_y_low;
+    assign out_y_high[l] = skid_valid ? skid_y_high : window_y_high;
+    assign out_excluded[l] = skid_valid ? skid_excluded : window_excluded;
+    assign out_third_row_edge[l] = skid_valid ? skid_row_edge : window_row_edge;
+    assign out_edge[l] = out_window[0].edge_value;
+    assign out_second_edge[l] = out_window[1].edge_value;
+    assign out_third_edge[l] = out_window[2].edge_value;
+
+    for (genvar w = 0; w < 3; w++) begin : g_out_window
+      assign out_window_valid[l][w] = out_window[w].valid;
+      assign out_column[l][w] = out_window[w].column;
+      assign out_row[l][w] = out_window[w].row;
+    end
   end
 
 endmodule

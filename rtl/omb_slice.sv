@@ -37,11 +37,9 @@ module omb_slice #(
   logic [2:0][41:0]      head_scaled_weight;
   logic [39:0]           head_area;
   logic [11:0]           head_first;
+  logic [6:0]            head_count;
   logic [2:0]            head_level;
   logic [22:0]           head_e1x, head_e1y, head_e2x, head_e2y;
-  logic [1:0][39:0]      slot_area;
-  logic [1:0][2:0]       slot_level;
-  logic [1:0][22:0]      slot_e1x, slot_e1y, slot_e2x, slot_e2y;
   logic [1:0][3:0][24:0] slot_box_x, slot_box_y;
   logic [1:0][2:0][16:0] slot_step_x, slot_step_y;
   logic [1:0][2:0]       slot_negative_x, slot_negative_y;
@@ -51,7 +49,6 @@ module omb_slice #(
   logic [1:0]            slot_degenerate, slot_buffer, slot_format;
   logic [1:0][7:0]       slot_cutoff;
   logic [1:0][6:0]       slot_count;
-  logic [1:0][11:0]      slot_first;
   logic [1:0][4:0]       slot_tag;
 
   // TILE STORE
@@ -65,8 +62,10 @@ module omb_slice #(
   logic [63:0] word_data;
 
   // LANES
-  logic [1:0]                      step_valid, step_take, step_upright, step_empty, step_slot;
-  logic [1:0][2:0][29:0]           step_edge;
+  logic [1:0]                      step_valid, step_take, step_upright, step_slot;
+  logic [1:0][2:0][29:0]           step_edge, step_second_edge, step_third_edge, step_third_row_edge;
+  logic [1:0][2:0]                 step_window_valid, step_excluded;
+  logic [1:0][2:0][3:0]            step_column, step_row;
   logic [1:0][5:0]                 step_x_low, step_x_high, step_y_low, step_y_high, step_position;
   logic [1:0]                      request, request_buffer, grant, stall;
   logic [1:0][3:0]                 request_x, request_y;
@@ -104,17 +103,12 @@ module omb_slice #(
     .head_scaled_weight (head_scaled_weight),
     .head_area          (head_area),
     .head_first         (head_first),
+    .head_count         (head_count),
     .head_level         (head_level),
     .head_e1x           (head_e1x),
     .head_e1y           (head_e1y),
     .head_e2x           (head_e2x),
     .head_e2y           (head_e2y),
-    .slot_area          (slot_area),
-    .slot_level         (slot_level),
-    .slot_e1x           (slot_e1x),
-    .slot_e1y           (slot_e1y),
-    .slot_e2x           (slot_e2x),
-    .slot_e2y           (slot_e2y),
     .slot_box_x         (slot_box_x),
     .slot_box_y         (slot_box_y),
     .slot_step_x        (slot_step_x),
@@ -131,7 +125,6 @@ module omb_slice #(
     .slot_cutoff        (slot_cutoff),
     .slot_format        (slot_format),
     .slot_count         (slot_count),
-    .slot_first         (slot_first),
     .slot_tag           (slot_tag),
     .write_enable       (write_enable),
     .write_address      (write_address),
@@ -148,37 +141,37 @@ module omb_slice #(
     .head_scaled_weight (head_scaled_weight),
     .head_area          (head_area),
     .head_first         (head_first),
+    .head_count         (head_count),
     .head_level         (head_level),
     .head_e1x           (head_e1x),
     .head_e1y           (head_e1y),
     .head_e2x           (head_e2x),
     .head_e2y           (head_e2y),
-    .slot_area          (slot_area),
-    .slot_level         (slot_level),
-    .slot_e1x           (slot_e1x),
-    .slot_e1y           (slot_e1y),
-    .slot_e2x           (slot_e2x),
-    .slot_e2y           (slot_e2y),
     .slot_box_x         (slot_box_x),
     .slot_box_y         (slot_box_y),
     .slot_step_x        (slot_step_x),
     .slot_step_y        (slot_step_y),
     .slot_step_x3       (slot_step_x3),
     .slot_step_y3       (slot_step_y3),
+    .slot_step_diagonal (slot_step_diagonal),
     .slot_negative_x    (slot_negative_x),
     .slot_negative_y    (slot_negative_y),
     .slot_degenerate    (slot_degenerate),
-    .slot_count         (slot_count),
-    .slot_first         (slot_first),
     .out_valid          (step_valid),
     .out_take           (step_take),
     .out_edge           (step_edge),
+    .out_second_edge    (step_second_edge),
+    .out_third_edge     (step_third_edge),
+    .out_third_row_edge (step_third_row_edge),
+    .out_window_valid   (step_window_valid),
+    .out_excluded       (step_excluded),
+    .out_column         (step_column),
+    .out_row            (step_row),
     .out_x_low          (step_x_low),
     .out_x_high         (step_x_high),
     .out_y_low          (step_y_low),
     .out_y_high         (step_y_high),
     .out_upright        (step_upright),
-    .out_empty          (step_empty),
     .out_slot           (step_slot),
     .out_position       (step_position)
   );
@@ -189,12 +182,18 @@ module omb_slice #(
       .rst_n              (reset_n),
       .in_valid           (step_valid[l]),
       .in_edge            (step_edge[l]),
+      .in_second_edge     (step_second_edge[l]),
+      .in_third_edge      (step_third_edge[l]),
+      .in_third_row_edge  (step_third_row_edge[l]),
+      .in_window_valid    (step_window_valid[l]),
+      .in_excluded        (step_excluded[l]),
+      .in_column          (step_column[l]),
+      .in_row             (step_row[l]),
       .in_x_low           (step_x_low[l]),
       .in_x_high          (step_x_high[l]),
       .in_y_low           (step_y_low[l]),
       .in_y_high          (step_y_high[l]),
       .in_upright         (step_upright[l]),
-      .in_empty           (step_empty[l]),
       .in_slot            (step_slot[l]),
       .in_position        (step_position[l]),
       .take               (step_take[l]),

@@ -33,6 +33,7 @@ module omb_slice_if #(
   output logic [2:0][41:0]             head_scaled_weight,
   output logic [39:0]                  head_area,
   output logic [11:0]                  head_first,
+  output logic [6:0]                   head_count,
   output logic [2:0]                   head_level,
   output logic [22:0]                  head_e1x,
   output logic [22:0]                  head_e1y,
@@ -40,12 +41,6 @@ module omb_slice_if #(
   output logic [22:0]                  head_e2y,
 
   // slot edge registers
-  output logic [1:0][39:0]             slot_area,
-  output logic [1:0][2:0]              slot_level,
-  output logic [1:0][22:0]             slot_e1x,
-  output logic [1:0][22:0]             slot_e1y,
-  output logic [1:0][22:0]             slot_e2x,
-  output logic [1:0][22:0]             slot_e2y,
   output logic [1:0][3:0][24:0]        slot_box_x,
   output logic [1:0][3:0][24:0]        slot_box_y,
   output logic [1:0][2:0][16:0]        slot_step_x,
@@ -62,7 +57,6 @@ module omb_slice_if #(
   output logic [1:0][7:0]              slot_cutoff,
   output logic [1:0]                   slot_format,
   output logic [1:0][6:0]              slot_count,
-  output logic [1:0][11:0]             slot_first,
   output logic [1:0][4:0]              slot_tag,
 
   // tile store writes
@@ -142,9 +136,30 @@ module omb_slice_if #(
     end
   end
 
+  // HEAD REGISTERS
+  // The FIFO head is copied into a register and its edge values into a second one, so that the
+  // FIFO read and the edge arithmetic each have a cycle. The copy reads the entry after a load
+  // in the cycle of the load. A write into an empty FIFO makes the copy stale for a cycle.
+  job_t       head;
+  logic       head_copied;
+  logic [2:0] head_pointer;
+
+  assign head_pointer = read_pointer + 3'(load_any);
+
+  always_ff @(posedge clk) head <= job_t'(fifo[head_pointer]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_copied <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      head_copied <= fifo_count != 4'(load_any);
+      head_valid <= head_copied && !load_any;
+    end
+  end
+
   // SLOT LOAD
   // A job moves into a slot only when the stepper has formed its first values.
-  assign head_valid = fifo_count != 4'd0;
   assign load_any = head_valid && (slot_busy != 2'b11) && start_ready;
   assign slot_load[0] = load_any && !slot_busy[0];
   assign slot_load[1] = load_any && slot_busy[0];
@@ -157,14 +172,12 @@ module omb_slice_if #(
   // EDGE VALUES OF THE FIFO HEAD
   // The stepper works in units of 1 / (256 * 64) texel at every level, so that its division by
   // 256 N is a fixed shift. |D|, the edge vectors and the box offsets are scaled by 2^(6 - L).
-  job_t               head;
   logic               sign;
   logic [2:0]         level;
   logic [2:0]         scale;
   logic signed [22:0] scaled_e1x, scaled_e1y, scaled_e2x, scaled_e2y;
   logic signed [35:0] weight0, weight1, weight2;
 
-  assign head = job_t'(fifo[read_pointer]);
   assign sign = head.negative;
   assign level = (head.level == 3'd7) ? 3'd6 : head.level;
   assign scale = 3'd6 - level;
@@ -175,16 +188,6 @@ module omb_slice_if #(
   assign weight1 = 36'(head.g1_origin);
   assign weight2 = 36'(head.g2_origin);
   assign weight0 = $signed({2'b00, head.area}) - weight1 - weight2;
-  assign head_scaled_weight[0] = 42'(weight0) << 6;
-  assign head_scaled_weight[1] = 42'(weight1) << 6;
-  assign head_scaled_weight[2] = 42'(weight2) << 6;
-  assign head_area = 40'(head.area) << scale;
-  assign head_first = head.first;
-  assign head_level = level;
-  assign head_e1x = scaled_e1x;
-  assign head_e1y = scaled_e1y;
-  assign head_e2x = scaled_e2x;
-  assign head_e2y = scaled_e2y;
 
   // m (u - v) as one sum of shifted terms, m in 1, 3, 5, 7
   function automatic logic signed [21:0] scaled_difference(input logic signed [21:0] u,
@@ -313,7 +316,7 @@ module omb_slice_if #(
   slot_t slot_next;
 
   always_comb begin
-    slot_next.area = head_area;
+    slot_next.area = 40'(head.area) << scale;
     slot_next.level = level;
     slot_next.e1x = scaled_e1x;
     slot_next.e1y = scaled_e1y;
@@ -339,10 +342,32 @@ module omb_slice_if #(
     slot_next.tag = head.tag;
   end
 
+  slot_t head_slot;
+
+  always_ff @(posedge clk) begin
+    head_slot <= slot_next;
+    head_scaled_weight[0] <= 42'(weight0) << 6;
+    head_scaled_weight[1] <= 42'(weight1) << 6;
+    head_scaled_weight[2] <= 42'(weight2) << 6;
+  end
+
+  assign head_area = head_slot.area;
+  assign head_first = head_slot.first;
+  assign head_count = head_slot.count;
+  assign head_level = head_slot.level;
+  assign head_e1x = head_slot.e1x;
+  assign head_e1y = head_slot.e1y;
+  assign head_e2x = head_slot.e2x;
+  assign head_e2y = head_slot.e2y;
+
   logic [1:0] slot_clk;
 
+  // The stepper takes the area, level, edges and first index from the head registers, so those
+  // slot fields are never read and synthesis removes them.
   for (genvar n = 0; n < 2; n++) begin : g_slot
+    /* verilator lint_off UNUSEDSIGNAL */
     slot_t slot;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     omb_clock_gate u_gate (
       .clk         (clk),
@@ -351,14 +376,8 @@ module omb_slice_if #(
       .gated_clk   (slot_clk[n])
     );
 
-    always_ff @(posedge slot_clk[n]) slot <= slot_next;
+    always_ff @(posedge slot_clk[n]) slot <= head_slot;
 
-    assign slot_area[n] = slot.area;
-    assign slot_level[n] = slot.level;
-    assign slot_e1x[n] = slot.e1x;
-    assign slot_e1y[n] = slot.e1y;
-    assign slot_e2x[n] = slot.e2x;
-    assign slot_e2y[n] = slot.e2y;
     assign slot_box_x[n] = slot.box_x;
     assign slot_box_y[n] = slot.box_y;
     assign slot_step_x[n] = slot.step_x;
@@ -375,7 +394,6 @@ module omb_slice_if #(
     assign slot_cutoff[n] = slot.cutoff;
     assign slot_format[n] = slot.format;
     assign slot_count[n] = slot.count;
-    assign slot_first[n] = slot.first;
     assign slot_tag[n] = slot.tag;
   end
 
