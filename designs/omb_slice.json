@@ -42,6 +42,7 @@
       "rtl/omb_l2_station.sv",
       "rtl/omb_spine.sv",
       "rtl/omb_top.sv",
+      "tb/omb_tb_pkg.sv",
       "tb/omb_tb.sv"
     ],
     "inc": [],
@@ -49,7 +50,18 @@
     "seconds": 40,
     "instance": "dut.u_slice_nw",
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke +seed=1",
+      "+test=workload +seed=1",
+      "+test=peak +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=levels +seed=4",
+      "+test=tiles +seed=5",
+      "+test=edges +seed=6",
+      "+test=conflicts +seed=7",
+      "+test=registers +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=register_reset +seed=10",
+      "+test=both_resets +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

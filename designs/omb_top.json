@@ -53,13 +53,25 @@
   "bench": {
     "top": "omb_tb",
     "files": [
+      "tb/omb_tb_pkg.sv",
       "tb/omb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke +seed=1",
+      "+test=workload +seed=1",
+      "+test=peak +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=levels +seed=4",
+      "+test=tiles +seed=5",
+      "+test=edges +seed=6",
+      "+test=conflicts +seed=7",
+      "+test=registers +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=register_reset +seed=10",
+      "+test=both_resets +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
@@ -68,6 +80,9 @@
     {
       "name": "fakeregfile_128x64",
       "model": "rtl/sim/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "omb_slice"
     }
   ],
   "platform": "asap7",

@@ -19,12 +19,12 @@ Findings
      - A cutoff write made during the first cycles after a core reset was acknowledged by the register side and lost, so triangles used the reset cutoff.
      - serious
      - No acknowledge while the core is in reset. The access waits and is performed after the reset.
-     - bench run ``reset_csr`` (a write in every ``reg_clk`` cycle across a core reset and in the first cycle after it, then the cutoff that triangles use is checked)
+     - bench run ``core_reset`` (a write or read started in each ``reg_clk`` cycle of a transfer across a core reset and in the first cycle after it, then the cutoff that triangles use is checked)
    * - 2
      - A toggle-based bridge repeated a held write after a core reset and invented a read after a register-domain reset.
      - serious
      - Four-phase level handshake, idempotent registers, and an access outstanding across a core reset is performed again.
-     - bench run ``reset_csr`` (each reset alone after an even and an odd number of accesses, with and without one pending)
+     - bench runs ``core_reset`` and ``register_reset`` (each reset alone after an even and an odd number of accesses, with and without one pending) and ``both_resets``
    * - 3
      - A core reset dropped the cluster's L2 requests.
      - serious
@@ -34,7 +34,7 @@ Findings
      - A ready output from a flop completed a transfer at the edge where the reset asserted.
      - serious
      - ``tri_ready``, ``tex_ready`` and ``omm_valid`` are gated by the asynchronously asserted core reset, and ``csr_ack`` by both resets.
-     - handshake-under-reset checker in the bench runs ``reset_core`` and ``reset_both``, with reset asserted at several phases within a cycle
+     - handshake-under-reset checker in every bench run, exercised by ``core_reset``, ``register_reset`` and ``both_resets`` with resets asserted at random phases
    * - 5
      - A microtriangle at the tile corner wrapped its box to the far edge, and one wholly outside the tile never completed its word, so the output stopped.
      - serious
@@ -49,22 +49,22 @@ Findings
      - After reset the first tile went to the wrong buffer, and every later tile was one behind.
      - serious
      - No buffer is current after reset, the first tile fills buffer 0, and a triangle is accepted only once its buffer is loaded.
-     - bench run ``tiles`` (a triangle before, during and after the first fill, after power-up and after a core reset in mid-traffic)
+     - bench runs ``tiles`` (a triangle before, during and after the first fill, and the first triangle after a core reset) and ``core_reset`` (resets in mid-traffic and in the middle of a tile)
    * - 8
      - Jobs did not carry their size.
      - minor
      - Each job carries its first index and count.
-     - every bench run (levels 0 to 6 in ``levels``)
+     - bench run ``levels`` (levels 0 to 6, both formats)
    * - 9
      - The lane pipeline table was one cycle short.
      - minor
      - The table shows seven cycles, the limit.
-     - slice RTL pipeline, checked by the bench's peak run ``peak``
+     - slice RTL pipeline; the peak run ``peak`` measures 7.9 microtriangles a cycle
    * - 10
      - A triangle stalled by a full reorder buffer still had jobs to deal when its buffer was refilled.
      - minor
      - A buffer holds every triangle accepted against it until its last word leaves.
-     - bench run ``tiles`` (tile change while the output is held off in the middle of a large triangle)
+     - not yet covered as stated: ``core_reset`` holds the output off with words queued, but no run changes tiles while the output is held off in the middle of a large triangle
    * - 11
      - SRAM inputs need about 63 ps of hold, more than a flop beside the macro gives.
      - minor
@@ -102,12 +102,12 @@ Second set of cases
      - A write performed just before a core reset was acknowledged by the register side after the reset had erased it.
      - serious
      - The core reset is synchronized into the register domain. While it is asserted the bridge is idle, its answer synchronizer is cleared and ``csr_ack`` is blocked, so the held request is issued again.
-     - bench run ``reset_csr``
+     - bench run ``core_reset``
    * - A4
      - A core reset in the middle of a tile left the texture stream misaligned for every later tile.
      - serious
      - A tile is loaded only when ``tex_last`` falls on beat 127. Short and long tiles are discarded, counted, and the stream is realigned on the next ``tex_last``.
-     - bench run ``framing``, model test of the framing rules
+     - bench runs ``tiles`` (short and long tiles, each followed by a good tile) and ``core_reset`` (reset in the middle of a tile while the source carries on), model test of the framing rules
    * - A5
      - The switch bit of the first triangle after reset had two readings, so a driver and the builder could disagree on the buffer.
      - serious

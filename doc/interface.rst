@@ -305,7 +305,7 @@ The builder holds two tile buffers, 0 and 1. Each buffer is in one of four state
 
 Buffers are filled alternately, starting with buffer 0 after a reset. The fill target is the buffer after the last one completed. Beats are accepted (``tex_ready`` = 1) only while the fill target is empty. When beat 127 arrives with ``tex_last`` = 1, the target becomes loaded and the fill target moves to the other buffer.
 
-A beat with ``tex_last`` = 1 before beat 127 ends a short tile, and beat 127 without ``tex_last`` a long one. Both are framing errors. The partial tile is discarded, the buffer stays empty and is not counted in TILES, and FRAME_ERRORS counts one. After a short tile the next beat is beat 0 of a new tile. After a long one, beats are accepted and discarded up to and including the next beat with ``tex_last`` = 1, and the beat after it is beat 0. This restores alignment after a core reset in the middle of a tile, when the source is not reset.
+A beat with ``tex_last`` = 1 before beat 127 ends a short tile, and beat 127 without ``tex_last`` a long one. Both are framing errors, counted at the beat that shows them. The partial tile is discarded, the buffer stays empty and is not counted in TILES, and FRAME_ERRORS counts one. After a short tile the next beat is beat 0 of a new tile. After a long one, beats are accepted and discarded up to and including the next beat with ``tex_last`` = 1, and the beat after it is beat 0. This restores alignment after a core reset in the middle of a tile, when the source is not reset.
 
 Triangles and buffers
 ---------------------
@@ -406,9 +406,9 @@ Resets
      - Abandons the register access under way (the core may or may not have performed it, and no acknowledge is given). Core work and register contents are not affected. The next access is performed normally.
    * - both
      - the longer of the two
-     - both effects
+     - both effects, except that the register access under way is abandoned as for ``reg_rst_n`` alone
 
-After a core reset the builder accepts triangles only once buffer 0 has been loaded, so the first accepted transfer is normally a texture beat. The first rising edge of ``clk`` after ``rst_n`` rises may already see ``tex_ready`` = 0. ``tex_ready`` is 1 no later than the 4th rising edge. After a register-domain reset, an access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. It is acknowledged once the builder is ready, within 12 ``reg_clk`` cycles.
+After a core reset the builder accepts triangles only once buffer 0 has been loaded, so the first accepted transfer is normally a texture beat. The first rising edge of ``clk`` after ``rst_n`` rises may already see ``tex_ready`` = 0. ``tex_ready`` is 1 no later than the 4th rising edge. After a register-domain reset, an access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` rises. After either reset, an access is acknowledged within 16 ``reg_clk`` cycles of the later reset's release.
 
 L2 request bus
 --------------
