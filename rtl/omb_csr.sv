@@ -161,6 +161,25 @@ module omb_csr
     end
   end
 
+  // EVENTS
+  // Port-driven events are registered before they are counted, so the counters do not sit on
+  // the input budget of the triangle and texture ports. Each count lands one cycle later.
+  logic triangle_event;
+  logic tile_event;
+  logic frame_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      triangle_event <= 1'b0;
+      tile_event <= 1'b0;
+      frame_event <= 1'b0;
+    end else begin
+      triangle_event <= triangle_accepted;
+      tile_event <= tile_loaded;
+      frame_event <= frame_error;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cutoff <= CUTOFF_RESET;
@@ -178,12 +197,12 @@ module omb_csr
       if (write_to(REG_FORMAT)) begin
         format <= payload_wdata[0];
       end
-      triangles <= write_to(REG_TRIANGLES) ? payload_wdata : triangles + 32'(triangle_accepted);
+      triangles <= write_to(REG_TRIANGLES) ? payload_wdata : triangles + 32'(triangle_event);
       microtriangles <= write_to(REG_MICROTRIANGLES) ? payload_wdata : microtriangles + (word_left ? 32'(word_count) : 32'd0);
       words <= write_to(REG_WORDS) ? payload_wdata : words + 32'(word_left);
-      tiles <= write_to(REG_TILES) ? payload_wdata : tiles + 32'(tile_loaded);
+      tiles <= write_to(REG_TILES) ? payload_wdata : tiles + 32'(tile_event);
       conflict_stalls <= write_to(REG_CONFLICT_STALLS) ? payload_wdata : conflict_stalls + 32'(conflict_count);
-      frame_errors <= write_to(REG_FRAME_ERRORS) ? payload_wdata : frame_errors + 32'(frame_error);
+      frame_errors <= write_to(REG_FRAME_ERRORS) ? payload_wdata : frame_errors + 32'(frame_event);
     end
   end
 

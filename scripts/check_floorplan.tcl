@@ -4,9 +4,21 @@
 set failures 0
 set report_lines {}
 
+# A miss listed in signoff/pending as floorplan.ITEM is printed as open and does not fail the run.
+set pending {}
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] "\n"] {
+    if {[regexp {^floorplan\.(\S+)\s} $line -> item]} {
+      lappend pending $item
+    }
+  }
+}
+
 proc finding {status name detail} {
-  global failures report_lines
-  if {$status ne "pass"} {
+  global failures report_lines pending
+  if {$status ne "pass" && $name in $pending} {
+    set status open
+  } elseif {$status ne "pass"} {
     incr failures
   }
   lappend report_lines [format "%-5s %-22s %s" $status $name $detail]

@@ -1,2 +1,74 @@
 include = "signoff/omb_top.limits.toml"
 design = "designs/omb_top.json"
+
+[vars]
+slice = "build/flow/omb_slice/results/asap7/omb_slice/base"
+
+[files]
+synth = "build/flow_top/results/asap7/omb_top/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/omb_top/base/6_final.odb"
+gds = "build/flow_top/results/asap7/omb_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/omb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/omb_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "omb_slice"
+lef = "$slice/omb_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/omb_slice_slow.lib", typical = "$slice/omb_slice_typ.lib", fast = "$slice/omb_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# PORT BUDGETS
+# Each ready keeps the budget of its own port, so the partner has as long for it as for valid and data.
+[[timing.port]]
+name = ["tri_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["tex_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["omm_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["l2_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["l2_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# The chains carry no data in functional mode but stay timed, with the L2 bus's half cycle outside.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# The tester keeps 4 ns of each 10 ns shift cycle outside, on every port.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,71 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+
+# The platform's list, and DFFHQx4, which yosys would take for every flop and which has no scan twin.
+# The platform sets the list itself, so it goes on ORFS's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+.PHONY: all slice-synth slice-floorplan slice-place slice-early slice-picture FORCE
+all: slice-place
+
+# SLICE
+SLICE_WORK := $(CURDIR)/build/flow/omb_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/omb_slice/base
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_CONFIG := flow/omb_slice/config.mk
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/omb_slice.json"))["files"]))')
+
+ORFS_SLICE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  VERILOG_FILES='$(abspath $(SLICE_RTL))'
+
+# STAGE STAMPS
+# A stage's .sha holds the hashes of its inputs and the stage before it, and is rewritten only when
+# they change. Stages follow the dates of these files, so a fresh checkout over an old build redoes
+# only what its content changed. A stage reads config.mk up to the next stage's section.
+HASH_synth = sha256sum $(SLICE_RTL) constraints/omb_slice_func.sdc; \
+  sed '/^\# FLOORPLAN$$/,$$d' $(SLICE_CONFIG) | sha256sum; yosys -V
+HASH_floorplan = cat $(SLICE_STAMPS)/synth.sha; \
+  sha256sum flow/omb_slice/floorplan.tcl flow/omb_slice/pins.tcl flow/omb_slice/pdn.tcl flow/common/scan.tcl; \
+  sed '/^\# PLACEMENT$$/,$$d' $(SLICE_CONFIG) | sha256sum; openroad -version
+HASH_place = cat $(SLICE_STAMPS)/floorplan.sha; \
+  sha256sum flow/omb_slice/place.tcl flow/omb_slice/resize.tcl flow/common/scan.tcl $(SLICE_CONFIG)
+
+$(SLICE_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ $(HASH_$*); echo '$(DONT_USE_CELLS) $(NUM_CORES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(SLICE_STAMPS)/floorplan.sha: $(SLICE_STAMPS)/synth.sha
+$(SLICE_STAMPS)/place.sha: $(SLICE_STAMPS)/floorplan.sha
+
+# SLICE STAGES
+$(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.sha
+	$(ORFS_SLICE) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.sha $(SLICE_STAMPS)/synth.done
+	$(ORFS_SLICE) do-floorplan
+	cp $< $@
+
+$(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/place.sha $(SLICE_STAMPS)/floorplan.done
+	$(ORFS_SLICE) do-place
+	cp $< $@
+
+slice-synth: $(SLICE_STAMPS)/synth.done
+slice-floorplan: $(SLICE_STAMPS)/floorplan.done
+slice-place: $(SLICE_STAMPS)/place.done
+
+slice-early: $(SLICE_STAMPS)/place.done
+	signoff run signoff/omb_slice.toml -j $(NUM_CORES) \
+	  --early build/flow/omb_slice/results/asap7/omb_slice/base/3_place.odb \
+	  --out build/signoff-early/omb_slice
+
+slice-picture: $(SLICE_STAMPS)/place.done
+	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_BOXES=$(SLICE_WORK)/placed.boxes \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+	klayout -zz -rd boxes=$(SLICE_WORK)/placed.boxes -rd picture=$(SLICE_WORK)/omb_slice_placed.png \
+	  -rd width=1100 -rd height=800 -r flow/common/picture.py
+
+include flow/omb_top/omb_top.mk
+include ci.mk

@@ -1,0 +1,58 @@
+# DESIGN
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = omb_slice
+export DESIGN_NICKNAME = omb_slice
+
+# The root Makefile passes the list from the design file, or a stand-in, on the command line.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/omb_slice.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/omb_slice_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Flops and clock buffers take the first threshold. RVT stays loaded for the clock gate wrapper
+# and the ports' driving cell.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# CORNERS
+# Synthesis maps at the slow corner. The later stages repair at both corners, each with the
+# register file's only (typical) view, so its 50 ps hold requirement stands at both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The RTL's packages and packed structs are read in full by slang, not by yosys's own reader.
+export SYNTH_HDL_FRONTEND = slang
+
+# The stock FAx1 and HAxp5 map gave slow carry chains on this kit. An empty map leaves adders
+# to ABC, and -noabc keeps the generic pre-mapping out of its way.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Source paths stay out of the netlist, so that a checkout elsewhere gives the same file.
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+# floorplan.tcl sizes the width from this and fixes the height itself.
+export CORE_UTILIZATION = 52
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Rows start one micron from a macro, so that the bank registers sit at the macro pins.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# The slice routes on M1 to M6 and leaves M7 to the top.
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+# The platform's value, set here because the channel estimate in floorplan.tcl reads it too.
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl

@@ -1,0 +1,58 @@
+export PLATFORM = asap7
+export DESIGN_NAME = omb_top
+export DESIGN_NICKNAME = omb_top
+
+OMB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(OMB_ROOT)/flow/omb_top
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(OMB_ROOT)/rtl/, \
+  omb_pkg.sv omb_clock_gate.sv omb_sync.sv omb_reset_sync.sv \
+  omb_tri_in.sv omb_setup.sv omb_dealer.sv omb_rob.sv omb_omm_out.sv \
+  omb_tex_fill.sv omb_csr.sv omb_l2_station.sv omb_spine.sv omb_top.sv)
+export SDC_FILE = $(OMB_ROOT)/constraints/omb_top_func.sdc
+
+# SLICE ABSTRACT
+SLICE_VIEWS ?= $(OMB_ROOT)/build/flow/omb_slice/results/asap7/omb_slice/base
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/omb_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/omb_slice_slow.lib
+export SYNTH_BLACKBOXES = omb_slice fakeregfile_128x64
+
+# CORNERS
+# Synthesis maps at the slow corner, and placement times slow and fast together.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/omb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/omb_slice_fast.lib
+# The setup products missed by 200 ps in RVT and LVT. LVT flops and clock buffers with SLVT
+# logic for repair met them after placement.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# The stock map builds counters and adders from chains of FAx1 and HAxp5, which put a 32-bit
+# counter a full cycle over. An empty map leaves them to the Kogge-Stone map and ABC.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.08
+# Rows in the channel between stacked slices would hold only stray spine cells, so a halo of half the channel removes them.
+export MACRO_ROWS_HALO_Y = 4.32
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

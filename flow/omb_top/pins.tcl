@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $units}]
+set die_height [expr {double([$die yMax]) / $units}]
+
+set slice [[ord::get_db] findMaster omb_slice]
+set slice_height [expr {double([$slice getHeight]) / $units}]
+set spine_middle [expr {$die_width / 2}]
+
+proc bits {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Pins go on tracks at a fixed step, centred on the given point of the edge.
+proc place_edge {names edge layer offset pitch step middle} {
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set die_width [expr {double([$die xMax]) / $units}]
+  set die_height [expr {double([$die yMax]) / $units}]
+  set span [expr {([llength $names] - 1) * $pitch * $step}]
+  set first [expr {$offset + $pitch * round(($middle - $span / 2 - $offset) / $pitch)}]
+  set position $first
+  foreach name $names {
+    switch $edge {
+      south {set location [list $position 0]; set size {0.024 0.24}}
+      north {set location [list $position $die_height]; set size {0.024 0.24}}
+      west {set location [list 0 $position]; set size {0.24 0.032}}
+      east {set location [list $die_width $position]; set size {0.24 0.032}}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    set position [expr {$position + $pitch * $step}]
+  }
+}
+
+# SOUTH EDGE
+# From west to east the left slices' chains, the register port, the triangle port, clocks and test controls,
+# the micromap port, the spine's chains and the right slices' chains, at the foot of the spine.
+set south {}
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  lappend south "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend south reg_rst_n reg_clk csr_req csr_we csr_ack
+lappend south {*}[bits csr_addr 8] {*}[bits csr_wdata 32] {*}[bits csr_rdata 32]
+lappend south tri_valid tri_ready {*}[bits tri_data 128]
+lappend south rst_n clk scan_en test_mode
+lappend south omm_valid omm_ready {*}[bits omm_data 128]
+foreach bit {32 33 34 35 36 37 38 39 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} {
+  lappend south "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+place_edge $south south M5 0.012 0.048 2 $spine_middle
+
+# NORTH EDGE
+set north [list tex_valid tex_ready tex_last {*}[bits tex_data 256]]
+place_edge $north north M5 0.012 0.048 3 $spine_middle
+
+# L2 BUS
+# The bus crosses the upper slices on M6 inside the band that they keep free, the middle third of their height.
+set band_middle [expr {$die_height - $slice_height / 2}]
+place_edge [list l2_in_valid {*}[bits l2_in_data 72]] west M6 0.016 0.064 4 $band_middle
+place_edge [list l2_out_valid {*}[bits l2_out_data 72]] east M6 0.016 0.064 4 $band_middle
