@@ -168,6 +168,8 @@ Floorplan
 
 The outline is a rectangle with the spine as a full-height column in the middle and two slices stacked on each side, each abutting the spine, with a channel of at most 10 um between the upper and lower slice. The right pair is the left pair mirrored about the vertical axis (MY), so every slice's pins face the spine. Slice height and every slice origin are multiples of 8.64 um, the least common multiple of the row height (0.27 um) and the M2, M4 and M6 pitches.
 
+The slice outline follows from the scan netlist. In the placement run of the runs table (slice-place-4) the floorplan script counted 11,862 um2 of standard cells and 2,247 um2 of register files. At 52% utilization and a height of four register files (16 x 8.64 = 138.24 um) the slice is 198.396 um wide. The height is kept to four register files because the band without M6 is a third of the height and its supply drop grows with the square of its length. The channel between the two register-file columns is 8.208 um, set by the 142 wires that run along it inside the band. These figures move with the RTL until it is frozen, and the top's outline follows from them.
+
 In each slice the eight SRAMs stand against the outer edge, with their pins toward the spine. The bank output registers sit at the macro pins, the crossbar beside them, the lanes between the crossbar and the spine edge, and the interface registers and job FIFO at the spine edge. Slice pins are on M4 (and M6 outside the band) on the spine-facing edge only. M6 in a horizontal band of one third of the slice height is kept free for the top, which routes the L2 request bus through the band of the upper slices.
 
 The spine holds, from foot to head, the register bridge, triangle intake, output and reorder buffer, setup and dealer at the height of the lower slices' job pins, a station beside each slice's pin group, and fill control at the head. The L2 station sits at the band's height.
