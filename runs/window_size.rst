@@ -65,7 +65,7 @@ Figures per microtriangle are averages over all four seeds. The rate columns are
      - 5.37
      - 5.34
      - 5.31
-     - from synthesis
+     - 58,536
    * - 32
      - 8x4
      - 1.37
@@ -75,9 +75,9 @@ Figures per microtriangle are averages over all four seeds. The rate columns are
      - 5.88
      - 5.74
      - 5.71
-     - from synthesis
+     - 66,521
 
-The cell counts come from the first synthesis of ``omb_slice`` and will be added to this table then. All three sizes are above the 3.3 microtriangles a cycle that the design plan requires of the model, so the choice between 16 and 32 rests on the cell counts.
+The cell counts come from the first complete slice RTL (commit 643bd74), mapped by Yosys and ABC to the slow-corner RVT library with the register files and clock gates as black boxes. That is a quicker map than the flow's synthesis, so the counts compare the two sizes rather than predict the flow's figure. All three sizes are above the 3.3 microtriangles a cycle that the design plan requires of the model, so the choice rests on the cell counts. We chose 16, the size nearest the plan's 24,000 cells, although both are far above it.
 
 The lane cycles depend strongly on the level, as the next table shows for all four seeds together.
 
