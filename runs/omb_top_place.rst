@@ -152,3 +152,16 @@ Open
 * The RTL changes above.
 * The test_mode net's slew.
 * Scan chains of the spine, clock tree, routing, and ``set_layer_rc`` on M8 and M9 for the final report.
+
+Run 5
+-----
+
+Run 4 missed by 354 ps on three paths from the triangle and texture ports into the register block's counters, because each event was an addend of a 32-bit count. The RTL now registers the three events before counting, so each count lands one cycle later, which the counters' write-wins rule allows. The bench passed unchanged. ``make top-place top-early`` on the sketch-size slice views then gave:
+
+::
+
+   place repair timing report_worst_slack
+   worst slack max -36.43
+   tns max -291.59
+
+The early sign-off of the placed top passed lock, placement, constrained, exceptions and sdc. The figures rest on the sketch-size slice views and are estimates.

@@ -13,3 +13,4 @@ top-place-3,2026-12-23,omb_top,place,-0.266,-6.779,0.000,,,33851,5874,7729f71+wt
 top-place-3d,2026-12-23,omb_top,place,-0.223,-4.961,,,,,,7729f71+wt
 top-place-4,2026-12-23,omb_top,place,-0.354,-9.590,0.000,0,,39594,5671,7729f71+wt
 top-place-4f,2026-12-23,omb_top,place,-0.008,-0.023,0.000,,,38740,5606,7729f71+wt
+top-place-5,2026-12-23,omb_top,place,-0.036,-0.292,,,,,,32c644b

@@ -13,12 +13,13 @@ The design is **not signed off**. It is placed at both levels; clock tree, routi
 | sustained mixed workload | at least 3.0 microtriangles a cycle | 5.33 | bench run `workload`, `signoff run --only bench`, 32c644b |
 | peak rate | 8 microtriangles a cycle | 7.91 | bench run `peak`, 32c644b |
 | bench | every run passes | 12 of 12 at both levels | `signoff run --only design,bench`, 32c644b |
-| coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage,mutants`, 40575a3 |
-| mutants | 26 of 30, and 14 of 20 in control | omb_top 25 of 30 before the framing run was added, then passing; omb_slice 28 of 30 | same runs |
+| coverage | 90% of lines and branches | passes at both levels | `make ci`, 32c644b |
+| mutants | 26 of 30, and 14 of 20 in control | pass at both levels (omb_top 3 survivors, omb_slice 2) | `make ci`, 32c644b |
 | slice placed setup slack, slow corner | no worse than -50 ps at placement | -95 ps | runs table `slice-place-4`, 7729f71 |
-| top placed setup slack, slow corner | no worse than -50 ps at placement | -8 ps (estimate: sketch-size slice views) | runs table `top-place-4f`, 7729f71 with the counter change of 32c644b |
+| top placed setup slack, slow corner | no worse than -50 ps at placement | -36 ps (estimate: sketch-size slice views) | runs table `top-place-5`, 32c644b |
 | slice cells | about 24,000 (limit 72,000 synthesized) | 83,906 synthesized | `slice-synth-4`, 7729f71 |
 | spine cells | about 15,000 | 39,594 placed | `top-place-4`, 7729f71 |
+| early sign-off | no failure | PARTIAL with no failure at both levels | `make slice-early`, `make top-early`, 32c644b |
 | slice utilization | 52% | 52.0% at floorplan, 54.5% at global placement | floorplan check, runs/omb_slice_place.rst |
 | slice outline | height a multiple of 8.64 um | 198.396 x 138.24 um | `slice-place-4` |
 | clock, routing, IR drop, DRC, LVS, flat timing | as in the specification | not run yet | |
