@@ -34,6 +34,8 @@ Open:
 - Slice timing at placement is -95 ps against the -50 ps goal. The failing paths are the lanes' window registers, the stepper streams and the job FIFO head, listed in runs/omb_slice_place.rst.
 - The slice is 3.5 times its planned cell count and over the size bar of the sign-off command. The job FIFO (8 x 243 bits), the stepper streams and the per-lane copies of slot constants dominate.
 - The top is placed against sketch-size slice views, because the slice flow does not yet write its abstract. The real slice is 198.4 um wide, so the die grows.
+- The slice has 12,707 flops after the scan swap, about 1,590 a chain on its eight chains against the limit of 1,000.
+- A first estimate of the static drop inside the slice's M6 band (placement run 3, default activity, typical register-file view) is 16.5% against the 0.8% share. The band without M6 straps needs straps inside it, a narrower band or a larger share of the drop; this is a plan question.
 - Clock tree, scan chains of the spine, routing, GDS, the hand-off views and the own checks for flat timing, scan shift and the four-state reset simulation are not written yet.
 
 ## Build and test
