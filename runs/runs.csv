@@ -4,8 +4,8 @@ slice-place-1,2026-12-23,omb_slice,place,-0.250,-261.150,-0.010,,,,,643bd74+wt
 slice-synth-2,2026-12-23,omb_slice,synth,,,,,,68144,10753.1,fd61c13+wt
 slice-place-2,2026-12-23,omb_slice,place,-0.362,-349.659,,,,,12391,fd61c13+wt
 slice-place-3,2026-12-23,omb_slice,place,-0.197,-248.588,-0.010,0.0996,,82429,12410.8,fd61c13+wt
-slice-synth-4,2026-12-23,omb_slice,synth,,,,,,83906,13137.4,7729f71
-slice-place-4,2026-12-23,omb_slice,place,-0.095,-42.326,-0.008,0.0987,,95917,14970.1,7729f71
+slice-synth-4,2026-12-23,omb_slice,synth,,,,,,83906,13137.4,91681ca+wt
+slice-place-4,2026-12-23,omb_slice,place,-0.095,-42.326,-0.008,0.0987,,95917,14970.1,91681ca+wt
 top-place-1,2026-12-23,omb_top,place,-1.128,-93.134,-0.002,0,,30868,5310,fd61c13+wt
 top-place-2,2026-12-23,omb_top,place,-0.482,-36.262,-0.003,,,34905,5947,85deedf+wt
 top-place-2a,2026-12-23,omb_top,place,-0.503,,,,,,,91681ca+wt
@@ -14,3 +14,5 @@ top-place-3d,2026-12-23,omb_top,place,-0.223,-4.961,,,,,,7729f71+wt
 top-place-4,2026-12-23,omb_top,place,-0.354,-9.590,0.000,0,,39594,5671,7729f71+wt
 top-place-4f,2026-12-23,omb_top,place,-0.008,-0.023,0.000,,,38740,5606,7729f71+wt
 top-place-5,2026-12-23,omb_top,place,-0.036,-0.292,,,,,,32c644b
+slice-synth-5,2026-12-23,omb_slice,synth,,,,,,83802,13127.9,7729f71
+slice-place-5,2026-12-23,omb_slice,place,-0.091,-47.311,-0.009,,,95960,14966.4,7729f71

@@ -15,13 +15,13 @@ The design is **not signed off**. It is placed at both levels; clock tree, routi
 | bench | every run passes | 12 of 12 at both levels | `signoff run --only design,bench`, 32c644b |
 | coverage | 90% of lines and branches | passes at both levels | `make ci`, 32c644b |
 | mutants | 26 of 30, and 14 of 20 in control | pass at both levels (omb_top 3 survivors, omb_slice 2) | `make ci`, 32c644b |
-| slice placed setup slack, slow corner | no worse than -50 ps at placement | -95 ps | runs table `slice-place-4`, 7729f71 |
+| slice placed setup slack, slow corner | no worse than -50 ps at placement | -91 ps | runs table `slice-place-5`, 7729f71 |
 | top placed setup slack, slow corner | no worse than -50 ps at placement | -36 ps (estimate: sketch-size slice views) | runs table `top-place-5`, 32c644b |
-| slice cells | about 24,000 (limit 72,000 synthesized) | 83,906 synthesized | `slice-synth-4`, 7729f71 |
+| slice cells | about 24,000 (limit 72,000 synthesized) | 83,802 synthesized | `slice-synth-5`, 7729f71 |
 | spine cells | about 15,000 | 39,594 placed | `top-place-4`, 7729f71 |
 | early sign-off | no failure | PARTIAL with no failure at both levels | `make slice-early`, `make top-early`, 32c644b |
 | slice utilization | 52% | 52.0% at floorplan, 54.5% at global placement | floorplan check, runs/omb_slice_place.rst |
-| slice outline | height a multiple of 8.64 um | 198.396 x 138.24 um | `slice-place-4` |
+| slice outline | height a multiple of 8.64 um | 198.396 x 138.24 um | `slice-place-5` |
 | clock, routing, IR drop, DRC, LVS, flat timing | as in the specification | not run yet | |
 
 The runs table is runs/runs.csv, with a record of each level's placement runs beside it. The window-size choice (16 texels) is recorded in runs/window_size.rst.
@@ -31,7 +31,7 @@ The runs table is runs/runs.csv, with a record of each level's placement runs be
 Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table (doc/design_review.rst), the reference model with its tests, the full-size RTL of every unit, the top-level testbench, constraints for both modes at both levels, and both levels through placement on the designed floorplan.
 
 Open:
-- Slice timing at placement is -95 ps against the -50 ps goal. The failing paths are the lanes' window registers, the stepper streams and the job FIFO head, listed in runs/omb_slice_place.rst.
+- Slice timing at placement is -91 ps against the -50 ps goal. The failing paths are the lanes' window registers, the stepper streams and the job FIFO head, listed in runs/omb_slice_place.rst.
 - The slice is 3.5 times its planned cell count and over the size bar of the sign-off command. The job FIFO (8 x 243 bits), the stepper streams and the per-lane copies of slot constants dominate.
 - The top is placed against sketch-size slice views, because the slice flow does not yet write its abstract. The real slice is 198.4 um wide, so the die grows.
 - The slice has 12,707 flops after the scan swap, about 1,590 a chain on its eight chains against the limit of 1,000.
