@@ -62,6 +62,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # Port budgets follow the built tree, so the SDC is read again before repair in cts.tcl, which
 # finds it under a name of its own because the flow unsets SDC_FILE by then.
 export TOP_SDC = $(OMB_ROOT)/constraints/omb_top_func.sdc
+# After the tree, cts.tcl orders the spine's chains again by clock leaf and arrival (restitch.tcl).
+export TOP_FLOW_DIR = $(TOP_FLOW)
+export TOP_REPAIR_ITERATIONS = 300
 export SLICE_VIEWS
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

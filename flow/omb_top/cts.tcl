@@ -21,11 +21,17 @@ foreach pin [get_pins u_slice_*/clk] {
     [get_full_name $pin] [expr {$arrival * 1e12}] [expr {$mean - $insertion}] $mean $insertion]
 }
 
+# SCAN ORDER
+# The chains are ordered again by clock leaf and arrival before hold repair (restitch.tcl).
+source $::env(TOP_FLOW_DIR)/restitch.tcl
+estimate_parasitics -placement
+
 # REPAIR
-# Hold only. Setup repair after the tree spent more than 15 minutes on the texture-ready path,
-# which placement cannot mend, and gained nothing there. The shift paths between neighbouring
-# chain flops need more hold buffers than the repair may insert, so the run goes on from where it
-# stops and the rest is left to sign-off.
+# Setup repair is bounded to TOP_REPAIR_ITERATIONS passes. Unbounded, it spent more than 15
+# minutes on the texture-ready path, which placement cannot mend, while run 16 left the spine's
+# clock-gate enables 108 ps short after the tree. Hold follows in full. If hold repair runs out of
+# buffers, the run goes on and sign-off lists what is left.
+repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 if {[catch {repair_timing_helper -hold} message]} {
   utl::warn FLW 922 "Hold repair stopped: $message"
 }

@@ -5,7 +5,7 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG := $(CURDIR)/flow/omb_top/config.mk
 TOP_FLOW_DIR := $(CURDIR)/flow/omb_top
 TOP_EARLY := $(CURDIR)/build/signoff-early/omb_top
-TOP_CORES := 6
+TOP_CORES := 10
 
 # The platform's list, and DFFHQx4, which has no scan twin. The platform sets the list itself, so
 # it goes on the flow's command line.
@@ -38,7 +38,8 @@ TOP_HASH_place = cat $(TOP_STAMPS)/floorplan.sha; $(call top_config_until,CLOCK 
   sha256sum $(call top_flow_value,PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(call top_flow_value,POST_GLOBAL_PLACE_TCL) $(call top_flow_value,SLOW_LIB_FILES) \
   $(call top_flow_value,FAST_LIB_FILES)
 TOP_HASH_cts = cat $(TOP_STAMPS)/place.sha; $(call top_config_until,GLOBAL ROUTE); \
-  sha256sum $(call top_flow_value,PRE_CTS_TCL) $(call top_flow_value,POST_CTS_TCL) $(call top_flow_value,TOP_SDC)
+  sha256sum $(call top_flow_value,PRE_CTS_TCL) $(call top_flow_value,POST_CTS_TCL) $(call top_flow_value,TOP_SDC) \
+  $(TOP_FLOW_DIR)/restitch.tcl
 TOP_HASH_grt = cat $(TOP_STAMPS)/cts.sha; $(call top_config_until,DETAILED ROUTE); sha256sum $(call top_flow_value,PRE_GLOBAL_ROUTE_TCL)
 TOP_HASH_route = cat $(TOP_STAMPS)/grt.sha; $(call top_config_until,FINAL)
 TOP_HASH_final = cat $(TOP_STAMPS)/route.sha; sha256sum $(TOP_CONFIG) $(call top_flow_value,PRE_FINAL_REPORT_TCL) \
