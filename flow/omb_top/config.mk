@@ -78,10 +78,17 @@ export SETUP_SLACK_MARGIN = 5
 # flow's second repair there, which takes longer than a detailed route on this top.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+# Run 17 ended its 30 extra passes with 8 gcells over by one track (1 on M4, 1 on M6, 6 on M7),
+# each a single L2 bus net stepping between M6 tracks on M7 in a gcell column that a top M7 strap
+# covers completely (capacity 0), with open columns on either side. The detailed router is left to
+# move those steps, and the routing check judges the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # DETAILED ROUTE
-# The router stops after 12 passes and leaves what remains for the routing check to list.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The router stops after 5 passes and leaves what remains for the routing check to list. In run 16
+# (6 threads) the first two passes took 67 and 94 minutes and left 9,872 markers, so a longer run
+# would not end inside a working session.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # FINAL
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.

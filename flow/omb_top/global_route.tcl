@@ -13,6 +13,11 @@
 # passes. The nets left the band on M7 over the upper slices to run along the channel or the die's
 # top edge. M6 gets 0.15 as well. That alone left 1,216 on the same nets after 25 extra iterations
 # (top-grt-15), and the pins were then spread over the band's open tracks (pins.tcl).
+#
+# Run 17 (final slice views, chains ordered by clock leaf) overflowed by one track in 194 gcells
+# on M6, all in the eastern band's row at y = 217.2 um beside a band strap, where four l2_out_data
+# nets met three tracks. At the top, M6 carries only the bus in the bands and short horizontal runs
+# in the spine, whose straps are obstructions already, so it gets no adjustment.
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
