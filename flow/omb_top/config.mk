@@ -83,12 +83,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # covers completely (capacity 0), with open columns on either side. The detailed router is left to
 # move those steps, and the routing check judges the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antenna repair after a congested global route drops the route (EST-0005 in the parasitics after
+# it), as in the slice. It found no violation, and the router's antenna pass after detailed
+# routing stays.
+export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
-# The router stops after 5 passes and leaves what remains for the routing check to list. In run 16
+# The router stops after 3 passes and leaves what remains for the routing check to list. In run 16
 # (6 threads) the first two passes took 67 and 94 minutes and left 9,872 markers, so a longer run
 # would not end inside a working session.
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINAL
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.

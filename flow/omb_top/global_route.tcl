@@ -21,3 +21,16 @@
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
+
+# CONGESTION LEFT TO THE DETAILED ROUTER
+# GLOBAL_ROUTE_ARGS allows the congestion of the first route, but the flow's later incremental
+# route (after power recovery) does not pass the flag and stops on the same gcells (GRT-0116).
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::flow_global_route {*}$args
+  }
+}
