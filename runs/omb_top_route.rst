@@ -268,6 +268,99 @@ main and skid gates, ``u_tex_fill`` fill gate, -100 to -108 ps), whose gates are
 in the slice, and the setup products (``u_setup.low`` and ``high``, -72 to -77 ps). The tree stage
 repairs hold only, so these went to detailed routing as they stand.
 
+Run 17: final slice views, chains ordered by clock leaf
+--------------------------------------------------------
+
+Run 17 starts again from synthesis (9b1f5f4, then 123b2de for global route) with four changes:
+
+* Views of the routed slice (run 11, ``make top-views SLICE_SOURCE=build/flow_top/slice_views_final``)
+  in place of the tree-stage views. The slow view's insertion is 329.7 ps against 359.1 ps in the
+  tree view, and the routed LEF covers M1 to M5 to 0.133 um from the slice's lower and upper
+  edges against 0.517 um, so that top wires in the channel keep clear of slice routing. The
+  tree tapped the slice pins within 8 ps of their aim:
+
+  ::
+
+     [INFO FLW-0921] u_slice_ne/clk at 206.3 ps, aimed at 213.8 ps (spine mean 552.5 less insertion 338.8)
+     [INFO FLW-0921] u_slice_sw/clk at 215.9 ps, aimed at 213.8 ps (spine mean 552.5 less insertion 338.8)
+
+* Scan order by clock leaf (``flow/omb_top/restitch.tcl``, sourced by ``cts.tcl`` before repair).
+  In run 16, 2,437 of the 3,284 hold endpoints after the tree were ``SI`` pins, and 2,214 more
+  buffers stood in chains ahead of them: the chains had been stitched by location before the tree,
+  and 6,353 of 8,420 shift hops went from one leaf net to another, across up to 94 ps of skew at
+  the fast corner. After the tree the script groups each chain's flops by leaf net and sorts the
+  groups by clock arrival, latest first, within windows of 32 flops; chain members, ports and ends
+  stay. On the run 16 database (hold buffers removed, placement parasitics, fast corner) the
+  shift hold misses fell from 2,773 (-53.4 ns in all) to 747 with grouping alone, to 526
+  (-16.6 ns) with windows of 32, and to 411 with windows of 96, which we did not take because the
+  longer hops cost wire in the spine. In run 17:
+
+  ::
+
+     [INFO FLW-0943] Scan order by clock leaf: 11 runs, 10 reordered, 8420 scan inputs joined anew, 22 scan buffers removed; leaf changes along the chains 6373 before, 2045 after.
+     [INFO RSZ-0046] Found 1101 endpoints with hold violations.
+     [INFO RSZ-0032] Inserted 2284 hold buffers.
+
+  against 3,284 endpoints and 5,689 buffers in run 16. Bins of 5.4 um in the spine at 90% or
+  more of cell area fell from 14 to 3 (all at the foot, x = 172 to 200 um, y = 27 to 49 um).
+
+* Setup repair after the tree, bounded to 300 passes (``TOP_REPAIR_ITERATIONS``), 198 s. It left
+  the two ``u_tri_in`` clock-gate enables at -91.7 ps.
+
+* The bump feed points in ``signoff/omb_top.toml`` were still those of the 440 um die of the first
+  abstract. ``make top-bumps`` on run 17's floorplan gives 7 points a row on the 367.308 um die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run 17)
+     - WNS (ps)
+     - TNS (ns)
+     - worst hold (ps)
+     - spine cells
+   * - placement, repaired
+     - -3.8
+     - -0.021
+     - -0.3
+     - 39,536
+   * - clock tree, setup (300 passes) and hold repaired
+     - -83.8
+     - -0.216
+     - -45.6
+     - 43,714
+
+The tree figures come from ``figures.tcl`` with the platform's clock-wire estimate, so the hold
+figure is an estimate, as in run 16. The worst setup paths are the clock-gate enables of
+``u_tri_in`` (main -83.8 ps, skid -75.5 ps) and ``u_tex_fill`` (-25.1 ps). The gates are clocked
+at the root of their branches, ahead of the flops they feed, and the enables come through about
+20 gates from the triangle port's handshake.
+
+Global route
+~~~~~~~~~~~~
+
+The first global route of run 17 ended with 204 gcells over by one track after 30 extra passes:
+
+::
+
+   M6              546089         86896           15.91%             1 /  0 / 194
+   M7              804848         81085           10.07%             0 /  1 / 10
+   Total          3228716        924150           28.62%             1 /  1 / 204
+
+All 194 on M6 lay in one gcell row of the eastern band (y = 217.17 to 217.74 um), beside a
+band strap, where four ``l2_out_data`` nets met three tracks. M6 at the top carries the bus in
+the bands and short runs in the spine, whose straps are already obstructions, so its adjustment
+went from 0.15 to 0. The second route left 8 gcells over (1 on M4, 1 on M6, 6 on M7), each a single
+bus net (``l2_out_data[19]``, ``[39]``, ``l2_in_data[55]``) stepping between M6 tracks on M7 in a
+column that a top M7 strap covers completely (capacity 0), with open columns beside it. The third
+route allows that congestion and leaves the steps to the detailed router. Allowing it took two
+more changes: the flow's incremental route after power recovery does not pass the flag and stopped
+on the same gcells (GRT-0116), so ``global_route.tcl`` adds it there, and antenna repair after a
+congested route dropped the route (``EST-0005 Run global_route before estimating parasitics``), so
+it is skipped as in the slice. It had found no violation.
+
+The flow's report after global route (``5_global_route.rpt``, both corners, global-route
+parasitics) reads setup -43.6 ps (34 endpoints, -0.395 ns) and hold -16.1 ps (456 endpoints).
+
 Not run
 -------
 

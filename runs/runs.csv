@@ -45,3 +45,8 @@ top-cts-16,2026-12-24,omb_top,cts,-0.108,-6.044,-0.049,,,46970,7085.2,9759506
 top-grt-16,2026-12-24,omb_top,grt,,,,0,,,,9759506
 slice-route-11,2026-12-24,omb_slice,route,,,,,5,,,9eba12b
 slice-final-11,2026-12-24,omb_slice,signoff,-0.054,-7.693,-0.001,,6,81534,10262.0,9eba12b
+top-place-17,2026-12-24,omb_top,place,-0.004,-0.021,-0.000,,,39536,6346.0,9b1f5f4
+top-cts-17,2026-12-24,omb_top,cts,-0.084,-0.216,-0.046,,,43714,6854.0,9b1f5f4
+top-grt-17a,2026-12-24,omb_top,grt,,,,204,,,,9b1f5f4
+top-grt-17b,2026-12-24,omb_top,grt,,,,8,,,,123b2de
+top-grt-17,2026-12-24,omb_top,grt,-0.044,-0.395,-0.016,8,,,,82402e7
