@@ -122,6 +122,7 @@ slice-views: $(SLICE_RESULTS)/$(SLICE_VIEW_STEM_$(SLICE_VIEWS_FROM)).odb
 	    VIEWS_SOURCE=$(SLICE_VIEW_STEM_$(SLICE_VIEWS_FROM)) VIEWS_SDC=$(CURDIR)/constraints/omb_slice_func.sdc; \
 	done
 
+include flow/omb_slice/eco.mk
 include flow/omb_top/omb_top.mk
 include ci.mk
 include checks.mk
