@@ -361,9 +361,56 @@ it is skipped as in the slice. It had found no violation.
 The flow's report after global route (``5_global_route.rpt``, both corners, global-route
 parasitics) reads setup -43.6 ps (34 endpoints, -0.395 ns) and hold -16.1 ps (456 endpoints).
 
+Detailed route
+~~~~~~~~~~~~~~
+
+``make top-route`` at 10 threads, with ``DETAILED_ROUTE_END_ITERATION = 3``, which the router
+takes as passes 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - markers after it
+     - peak memory (GB)
+   * - 0
+     - 34
+     - 36,881
+     - 19.3
+   * - 1
+     - 63
+     - 15,410
+     - 23.8
+   * - 2
+     - 55
+     - 14,816
+     - 22.3
+
+The first pass left more markers than run 16's (30,544 at 6 threads), although the tree stage
+placed 3,405 fewer hold buffers. Most are on M2 and M3, the layers of pin access:
+
+::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   1986      0    669      0    374
+   Metal Spacing      213      0    916      0   2301      0    895
+   Short                0      1   2908    206   1628     26    750
+   eolKeepOut           0      0  10155      0   2214      0   2096
+
+The third pass removed only 594 markers in 55 minutes, so the router is not converging on this
+placement. The hot spots of the density map after the tree are the foot of the spine (bins of
+5.4 um at 85 to 95% of cell area around x = 172 to 200 um, y = 27 to 49 um) and the row beside
+the upper slices' lower edge (y = 178 to 194 um), where the placer packed the setup products and
+the intake logic beside the port pins at the target density of 0.60 before repair and hold
+buffers came on top. The chain order by clock leaf also lengthened the global route from 585 to
+616 mm. A lower density at the foot (a placement blockage with a partial density or cell padding
+there) is the next change; more router passes are not.
+
 Not run
 -------
 
-* Detailed routing, fill, GDS, the routed picture and the flow's final report with its drop analysis, since global routing did not finish.
-* ``signoff run signoff/omb_top.toml`` as a whole, which needs ``6_final.odb`` and ``6_final.gds``. Only ``make top-early`` ran.
-* A top built on views with a clock tree inside the slice, so the early tap by the slice's insertion delay is written but not exercised.
+* Fill, GDS, the routed picture and the flow's final report with its drop analysis of run 17,
+  since detailed routing had not ended when this record was written.
+* ``signoff run signoff/omb_top.toml`` as a whole, which needs ``6_final.odb`` and
+  ``6_final.gds``. Only ``make top-early`` has run at the top.

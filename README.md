@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Slice, routed (run 11)](runs/omb_slice_routed.png)
 
-The design is **not signed off**. The slice is routed, has its GDS and has had a whole sign-off run (SIGNOFF OPEN: 19 checks passed, and every miss is listed in signoff/pending with its figure). The top is routed globally without overflow and was in detailed routing when this state was recorded; it has no GDS and no whole sign-off run yet (see Status).
+The design is **not signed off**. The slice is routed, has its GDS and has had a whole sign-off run (SIGNOFF OPEN: 19 checks passed, and every miss is listed in signoff/pending with its figure). The top (run 17) is built on the routed slice's views and was in its fourth and last detailed-routing pass when this state was recorded, with 14,816 router markers after the third; it has no GDS and no whole sign-off run yet (see Status).
 
 ## Targets and results
 
@@ -28,14 +28,15 @@ The design is **not signed off**. The slice is routed, has its GDS and has had a
 | slice hold slack, fast corner | not negative | -1.5 ps at one register file input | whole sign-off of `slice-final-11` |
 | slice routing, DRC, LVS | clean | 6 router markers (one M6 short to VSS), DRC clean, LVS fails on that short | whole sign-off of `slice-final-11` |
 | slice clock | slew 60 ps | skew 86 ps, port skew 26 ps, latency 260 ps, slew 163 ps on 21 pins | whole sign-off of `slice-final-11` |
-| top global route | no overflow | 0 overflow | `top-grt-16`, 9759506 |
-| top setup after the tree | not negative | -108.4 ps on the spine's clock-gate enables (estimate: tree views of the slice) | `top-cts-16` |
+| top global route | no overflow | 8 gcells over by one track (L2 bus steps under M7 straps), left to the detailed router; run 16 had none | `top-grt-17`, 82402e7 |
+| top setup after the tree | not negative | -83.8 ps on the spine's clock-gate enables, hold -45.6 ps (estimate: platform clock-wire model) | `top-cts-17`, 9b1f5f4 |
+| top setup and hold at global route | not negative | setup -43.6 ps (34 endpoints), hold -16.1 ps (456 endpoints), flow report | `top-grt-17`, 82402e7 |
 | slice static drop | 0.8% | VDD 0.96%, VSS 1.46% (10.2 mV) at 90.3 mW | whole sign-off of `slice-final-11` |
 | slice SLVT share | at most 35% | 22.5% | `make check-targets`, run 11 |
 | scan shift through every chain | every chain shifts | slice: 8 chains pass on the routed database (run 11); top: 40 chains passed on top-place-12, the 41-chain top not yet simulated | `make check-scan-slice`, `check-scan-top` |
 | four-state reset | no control output unknown | passes at both levels on the synthesized netlists | `make check-reset` |
 | flat timing | setup and hold met | setup -90.0 ps, hold -131.3 ps (estimate: routed slice with SPEF, top after its tree with placement parasitics) | `make check-flat`, slice run 11, top run 16 |
-| top routing, GDS, DRC, LVS, whole sign-off | as in the specification | not run: detailed routing of run 16 did not finish in the session | |
+| top routing, GDS, DRC, LVS, whole sign-off | as in the specification | detailed route of run 17: 36,881 markers after the first pass, 15,410 after the second, 14,816 after the third (10 threads, 34, 63 and 55 minutes); GDS and sign-off not reached | `top-route-17`, 82402e7 |
 
 The runs table is runs/runs.csv, with a record of each group of runs beside it: slice and top placement, the slice RTL pass for timing and size, the slice and top back end. The window-size choice (16 texels) is recorded in runs/window_size.rst.
 
@@ -46,10 +47,11 @@ RTL freeze is declared at the RTL of the runs recorded here: the slice RTL of 89
 Closed: the specification (doc/interface.rst, doc/plan.rst), the design review table with its cases (doc/design_review.rst), the reference model with its tests, the full-size RTL of every unit, the top-level testbench with coverage and mutants at both levels, constraints for both modes at both levels, the slice routed to GDS with its routed views and a whole sign-off run, the top placed and globally routed on the slice's tree views, and the own checks for scan shift, four-state reset, flat timing and the targets the command does not measure, each with a damaged-input test.
 
 Open:
-- The slice misses setup by 53.9 ps, hold by 1.5 ps at one register file input, static drop (1.46% against 0.8%), clock slew on 21 pins, and has six router markers including one short; its scan outputs have no port buffer. Every item stands in signoff/pending with its figure.
-- The top's detailed routing (run 16) did not finish in the session, so the top has no GDS, no whole sign-off run, and its after-tree slack (-108 ps on its clock-gate enables) is an estimate.
+- The slice misses setup by 53.9 ps, hold by 1.5 ps at one register file input, static drop (1.46% against 0.8%), clock slew on 21 pins, and has six router markers including one short; its scan outputs have no port buffer. Every item stands in signoff/pending with its figure. An ECO stage on the routed slice (`make slice-eco`, signoff/omb_slice_eco.toml) addresses the hold, slew, short and port-buffer items; it has run only into its first detailed-routing pass, where it was stopped because its 22 GB could not run beside the top's route, so none of those items is shown fixed.
+- The top's detailed route (run 17) leaves about 15,000 markers after three passes, most of them M2 end-of-line keep-out and shorts in the dense foot of the spine (x = 172 to 200 um, y = 27 to 49 um) where the spine's cells reach 85 to 95% of the row area. The router is too slow on this spine to converge inside a session (about an hour a pass at 10 threads), so the next step is a lower local density at the foot rather than more passes.
+- The top has no GDS and no whole sign-off run, so its timing, drop and DRC figures are from the flow's own reports and are estimates.
 - Flat timing has only an estimate on the placed and tree databases; the clock arrival across the levels is not measured.
-- The spine is three times its planned cell count (46,970 after the tree).
+- The spine is about three times its planned cell count (43,714 after the tree of run 17).
 
 The project's own misses and the command's misses stand in signoff/pending.
 
