@@ -63,6 +63,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, the bench with coverage and mutants at both levels, the bench's early-refill self-test, the slice through global placement with its floorplan check, and `signoff run --early` on both levels.
 
-The physical stages run with `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` and `slice-views`, and `make top-views`, `top-place` to `top-final`; `make slice-early` and `make top-early` give the early sign-off. `make checks` runs the own checks and `make checks-selftest` their damaged-input tests. `make signoff` builds both levels to GDS and runs the command and the own checks; it takes hours and runs outside CI. Build output goes under build/, and a stage is redone when the content of its inputs changes.
+The physical stages run with `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final` and `slice-views`, and `make top-views`, `top-place` to `top-final`; `make slice-early` and `make top-early` give the early sign-off. `make slice-eco` applies the ECO script to a copy of the routed slice in a flow variant of its own, and `make slice-eco-signoff` runs its sign-off configuration (signoff/omb_slice_eco.toml). `make checks` runs the own checks and `make checks-selftest` their damaged-input tests. `make signoff` builds both levels to GDS and runs the command and the own checks; it takes hours and runs outside CI. Build output goes under build/, and a stage is redone when the content of its inputs changes.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with pytest (installed by `.ci/run`).
