@@ -365,7 +365,8 @@ Detailed route
 ~~~~~~~~~~~~~~
 
 ``make top-route`` at 10 threads, with ``DETAILED_ROUTE_END_ITERATION = 3``, which the router
-takes as passes 0 to 3:
+takes as passes 0 to 3 (the comment in ``config.mk`` says three passes, and is left as it stands
+so that the routed stage's hash holds):
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +387,10 @@ takes as passes 0 to 3:
      - 55
      - 14,816
      - 22.3
+   * - 3
+     - 96
+     - 6,295
+     - 22.2
 
 The first pass left more markers than run 16's (30,544 at 6 threads), although the tree stage
 placed 3,405 fewer hold buffers. Most are on M2 and M3, the layers of pin access:
@@ -398,8 +403,19 @@ placed 3,405 fewer hold buffers. Most are on M2 and M3, the layers of pin access
    Short                0      1   2908    206   1628     26    750
    eolKeepOut           0      0  10155      0   2214      0   2096
 
-The third pass removed only 594 markers in 55 minutes, so the router is not converging on this
-placement. The hot spots of the density map after the tree are the foot of the spine (bins of
+The third pass removed only 594 markers in 55 minutes and the fourth 8,521 in 96, 4 h 18 min for
+the stage, which leaves 6,295 markers:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    210      0    130      0     24      0
+   EOL                  0    276      0    145      0     96      0     37      0      8
+   Metal Spacing       47    185      0    606      0    262      0    116      0     33
+   Short                0    545     47    450      9    234     10     63      0     56
+   eolKeepOut           0   1257      0    538      0    616      0    186      0     51
+
+The router is far from converging on this placement inside a session. The hot spots of the density map after the tree are the foot of the spine (bins of
 5.4 um at 85 to 95% of cell area around x = 172 to 200 um, y = 27 to 49 um) and the row beside
 the upper slices' lower edge (y = 178 to 194 um), where the placer packed the setup products and
 the intake logic beside the port pins at the target density of 0.60 before repair and hold
@@ -410,7 +426,7 @@ there) is the next change; more router passes are not.
 Not run
 -------
 
-* Fill, GDS, the routed picture and the flow's final report with its drop analysis of run 17,
-  since detailed routing had not ended when this record was written.
+* The routed picture and a whole sign-off run of run 17, for lack of time after the 4 h 18 min
+  detailed route.
 * ``signoff run signoff/omb_top.toml`` as a whole, which needs ``6_final.odb`` and
   ``6_final.gds``. Only ``make top-early`` has run at the top.
