@@ -423,10 +423,31 @@ buffers came on top. The chain order by clock leaf also lengthened the global ro
 616 mm. A lower density at the foot (a placement blockage with a partial density or cell padding
 there) is the next change; more router passes are not.
 
+Sign-off groups on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final`` wrote ``6_final.odb``, SPEF and the merged GDS (180 MB with the slice's GDS).
+In the time left we ran only the timing and placement groups of the command, not the whole run:
+``signoff run signoff/omb_top.toml --only placement,macros,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions -j 10``.
+It gave SIGNOFF FAIL with 7 groups passed (placement, macros, parasitics, corners, exceptions,
+constrained, sdc) and these misses, each now in ``signoff/pending``:
+
+::
+
+   fail setup/func/SS: -0.11958 ns (at least 0), u_spine.g_station[3].result_in_tag[2]$_DFF_P_/QN to u_spine.u_rob.g_entry[1].u_word_gate.u_gate/ENA; 46 of 18960 endpoints miss, by 1.461 ns in all
+   fail hold/func/FF: -0.024439 ns (at least 0), l2_in_data[52] to u_spine.u_l2_station.l2_out_data[52]$_DFF_P_/D; 432 of 18920 endpoints miss, by 2.39 ns in all
+   fail hold/func/SS: -0.032296 ns (at least 0), l2_in_data[35] to u_spine.u_l2_station.l2_out_data[35]$_DFF_P_/D; 55 of 18920 endpoints miss, by 0.7003 ns in all
+   fail slew/func/SS: 369 pins over; worst _41243_/Y 0.5993 ns (at most 0.32), _41246_/Y 0.4901 ns (at most 0.32)
+   fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_in[40], scan_out[32], scan_out[33], scan_out[34], scan_out[35] and 5 more
+   fail port_skew/func/SS/clk: 0.075195 ns (at most 0.05), u_spine.u_tri_in.out_v1[7]$_DFF_P_/CLK at 0.4588, mean 0.5339; 254 of 834 port registers over
+
+The worst hold path runs from ``l2_in_data[35]`` through one buffer into the L2 station's
+register. The input delay stands at the registers' mean arrival (497 ps), the data reaches the
+register at 587 ps, and the register's clock and hold time need it 32 ps later. The flow's final report gives a worst static drop of 15.2 mV on VDD and 13.9 mV on VSS
+with its own feed points, not the bump points of ``signoff/omb_top.toml``.
+
 Not run
 -------
 
-* The routed picture and a whole sign-off run of run 17, for lack of time after the 4 h 18 min
-  detailed route.
-* ``signoff run signoff/omb_top.toml`` as a whole, which needs ``6_final.odb`` and
-  ``6_final.gds``. Only ``make top-early`` has run at the top.
+* A whole sign-off run of run 17 (function, structure, crossings, routing, antenna, power, drop,
+  DRC and LVS groups not run), for lack of time after the 4 h 18 min detailed route.

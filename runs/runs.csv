@@ -51,3 +51,4 @@ top-grt-17a,2026-12-24,omb_top,grt,,,,204,,,,9b1f5f4
 top-grt-17b,2026-12-24,omb_top,grt,,,,8,,,,123b2de
 top-grt-17,2026-12-24,omb_top,grt,-0.044,-0.395,-0.016,8,,,,82402e7
 top-route-17,2026-12-24,omb_top,route,,,,,6295,,,82402e7
+top-final-17,2026-12-24,omb_top,signoff,-0.120,-1.461,-0.032,,6295,43714,6854.0,82402e7

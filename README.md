@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Slice, routed (run 11)](runs/omb_slice_routed.png)
 
-The design is **not signed off**. The slice is routed, has its GDS and has had a whole sign-off run (SIGNOFF OPEN: 19 checks passed, and every miss is listed in signoff/pending with its figure). The top (run 17) is built on the routed slice's views and is routed with 6,295 router markers left after four detailed-routing passes; it has no whole sign-off run yet (see Status).
+The design is **not signed off**. The slice is routed, has its GDS and has had a whole sign-off run (SIGNOFF OPEN: 19 checks passed, and every miss is listed in signoff/pending with its figure). The top (run 17) is built on the routed slice's views and is routed to GDS with 6,295 router markers left after four detailed-routing passes; only the command's timing and placement groups have run on it (SIGNOFF FAIL: setup -119.6 ps, hold -32.3 ps, slew, port skew and scan port buffers), not the whole sign-off (see Status).
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ The design is **not signed off**. The slice is routed, has its GDS and has had a
 | scan shift through every chain | every chain shifts | slice: 8 chains pass on the routed database (run 11); top: 40 chains passed on top-place-12, the 41-chain top not yet simulated | `make check-scan-slice`, `check-scan-top` |
 | four-state reset | no control output unknown | passes at both levels on the synthesized netlists | `make check-reset` |
 | flat timing | setup and hold met | setup -90.0 ps, hold -131.3 ps (estimate: routed slice with SPEF, top after its tree with placement parasitics) | `make check-flat`, slice run 11, top run 16 |
-| top routing, GDS, DRC, LVS, whole sign-off | as in the specification | detailed route of run 17: 6,295 router markers after four passes (36,881, 15,410, 14,816, 6,295; 4 h 18 min at 10 threads); whole sign-off not run | `top-route-17`, 82402e7 |
+| top routing, GDS, DRC, LVS, whole sign-off | as in the specification | detailed route of run 17: 6,295 router markers after four passes (36,881, 15,410, 14,816, 6,295; 4 h 18 min at 10 threads); GDS written; timing groups: setup -119.6 ps (46 endpoints), hold -32.3 ps SS / -24.4 ps FF (L2 bus inputs), 369 slew pins at SS, port skew 75 ps; DRC, LVS, drop and the rest of the whole run not run | `top-route-17`, 82402e7 |
 
 The runs table is runs/runs.csv, with a record of each group of runs beside it: slice and top placement, the slice RTL pass for timing and size, the slice and top back end. The window-size choice (16 texels) is recorded in runs/window_size.rst.
 
@@ -49,7 +49,7 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the design review t
 Open:
 - The slice misses setup by 53.9 ps, hold by 1.5 ps at one register file input, static drop (1.46% against 0.8%), clock slew on 21 pins, and has six router markers including one short; its scan outputs have no port buffer. Every item stands in signoff/pending with its figure. An ECO stage on the routed slice (`make slice-eco`, signoff/omb_slice_eco.toml) addresses the hold, slew, short and port-buffer items; it has run only into its first detailed-routing pass, where it was stopped because its 22 GB could not run beside the top's route, so none of those items is shown fixed.
 - The top's detailed route (run 17) leaves 6,295 markers after four passes, most of them M2 end-of-line keep-out and shorts in the dense foot of the spine (x = 172 to 200 um, y = 27 to 49 um) where the spine's cells reach 85 to 95% of the row area. The router is too slow on this spine to converge inside a session (about an hour a pass at 10 threads), so the next step is a lower local density at the foot rather than more passes.
-- The top has no GDS and no whole sign-off run, so its timing, drop and DRC figures are from the flow's own reports and are estimates.
+- The top has no whole sign-off run: only the timing and placement groups ran on run 17 (`--only placement,macros,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions`), so its routing, DRC, LVS and drop are not judged. Its misses stand in signoff/pending.
 - Flat timing has only an estimate on the placed and tree databases; the clock arrival across the levels is not measured.
 - The spine is about three times its planned cell count (43,714 after the tree of run 17).
 
