@@ -33,9 +33,9 @@ The design is **not signed off**. The slice is routed, has its GDS and has had a
 | top setup and hold at global route | not negative | setup -43.6 ps (34 endpoints), hold -16.1 ps (456 endpoints), flow report | `top-grt-17`, 82402e7 |
 | slice static drop | 0.8% | VDD 0.96%, VSS 1.46% (10.2 mV) at 90.3 mW | whole sign-off of `slice-final-11` |
 | slice SLVT share | at most 35% | 22.5% | `make check-targets`, run 11 |
-| scan shift through every chain | every chain shifts | slice: 8 chains pass on the routed database (run 11); top: 40 chains passed on top-place-12, the 41-chain top not yet simulated | `make check-scan-slice`, `check-scan-top` |
+| scan shift through every chain | every chain shifts | slice: 8 chains pass on the routed database (run 11); top: 41 chains pass on the routed top (run 17) | `make check-scan-slice`, `check-scan-top` |
 | four-state reset | no control output unknown | passes at both levels on the synthesized netlists | `make check-reset` |
-| flat timing | setup and hold met | setup -90.0 ps, hold -131.3 ps (estimate: routed slice with SPEF, top after its tree with placement parasitics) | `make check-flat`, slice run 11, top run 16 |
+| flat timing | setup and hold met | setup -119.6 ps, hold -145.8 ps slow / -80.5 ps fast; clock arrival up to 743 ps off the mean at one spine station register (estimate: typical register file view; both levels routed and extracted) | `make check-flat`, slice run 11, top run 17 |
 | top routing, GDS, DRC, LVS, whole sign-off | as in the specification | detailed route of run 17: 6,295 router markers after four passes (36,881, 15,410, 14,816, 6,295; 4 h 18 min at 10 threads); GDS written; timing groups: setup -119.6 ps (46 endpoints), hold -32.3 ps SS / -24.4 ps FF (L2 bus inputs), 369 slew pins at SS, port skew 75 ps; DRC, LVS, drop and the rest of the whole run not run | `top-route-17`, 82402e7 |
 
 The runs table is runs/runs.csv, with a record of each group of runs beside it: slice and top placement, the slice RTL pass for timing and size, the slice and top back end. The window-size choice (16 texels) is recorded in runs/window_size.rst.
@@ -50,7 +50,7 @@ Open:
 - The slice misses setup by 53.9 ps, hold by 1.5 ps at one register file input, static drop (1.46% against 0.8%), clock slew on 21 pins, and has six router markers including one short; its scan outputs have no port buffer. Every item stands in signoff/pending with its figure. An ECO stage on the routed slice (`make slice-eco`, signoff/omb_slice_eco.toml) addresses the hold, slew, short and port-buffer items; it has run only into its first detailed-routing pass, where it was stopped because its 22 GB could not run beside the top's route, so none of those items is shown fixed.
 - The top's detailed route (run 17) leaves 6,295 markers after four passes, most of them M2 end-of-line keep-out and shorts in the dense foot of the spine (x = 172 to 200 um, y = 27 to 49 um) where the spine's cells reach 85 to 95% of the row area. The router is too slow on this spine to converge inside a session (about an hour a pass at 10 threads), so the next step is a lower local density at the foot rather than more passes.
 - The top has no whole sign-off run: only the timing and placement groups ran on run 17 (`--only placement,macros,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions`), so its routing, DRC, LVS and drop are not judged. Its misses stand in signoff/pending.
-- Flat timing has only an estimate on the placed and tree databases; the clock arrival across the levels is not measured.
+- Flat timing on both routed and extracted levels misses setup by 119.6 ps and hold by up to 145.8 ps, and the clock arrival across the levels is up to 743 ps off the mean at spine station registers (not yet traced).
 - The spine is about three times its planned cell count (43,714 after the tree of run 17).
 
 The project's own misses and the command's misses stand in signoff/pending.
