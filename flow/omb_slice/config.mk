@@ -93,8 +93,9 @@ export SLICE_SKEW_ROUNDS = 4
 export SLICE_SKEW_MARGIN = 30
 # A moved register stays within this many ps after the mean arrival. At 30 ps, as the top's port
 # window, slice run 15 fell from -27.6 to -79.9 ps at global route (-7.9 to -38.8 ps after the
-# tree), so the slice takes no window until the scan chains keep moved registers off their ends,
-# which is what makes a moved register a port register (top run 26b's u_setup.high[110]).
+# tree), so the slice takes no window. What made a moved register a port register at the top
+# (run 26b's u_setup.high[110]) was its place at a chain end; the chain ends now count as port
+# registers and never move (cts_repair.tcl).
 export SLICE_SKEW_WINDOW = 1000
 
 # GLOBAL ROUTE

@@ -91,11 +91,13 @@ set_clock_uncertainty -hold [expr {8 + $::env(SLICE_REGFILE_HOLD_MARGIN)}] $regf
 # (flow/common/useful_skew.tcl), against SLICE_SKEW_MARGIN. Registers on a port path stay, since
 # the port budgets count from the mean arrival.
 source [file join [file dirname [info script]] .. common useful_skew.tcl]
-# The scan ports are left out of this list: scan_en reaches every scan flop's SE pin, and in slice
-# run 15's first tree stage, which took every input, it made every register a port register and
-# no register moved.
-set data_inputs [get_ports {rst_n job_* fill_*}]
-set data_outputs [get_ports {credit result_* conflict*}]
+# scan_en is left out of this list: it reaches every scan flop's SE pin, and in slice run 15's
+# first tree stage, which took every input, it made every register a port register and no
+# register moved. The chains' first and last flops (behind scan_in, ahead of scan_out) are port
+# registers in shift mode, and restitch.tcl below keeps them at the chain ends: at the top, two
+# chain-end registers that useful skew had moved set port skew at 64.8 ps in run 26b's sign-off.
+set data_inputs [get_ports {rst_n job_* fill_* scan_in*}]
+set data_outputs [get_ports {credit result_* conflict* scan_out*}]
 set on_port {}
 foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
   dict set on_port [get_full_name $cell] 1

@@ -85,6 +85,10 @@ export TOP_PORT_WINDOW = 30
 # Rounds of delay buffers for registers that capture failing paths and launch paths with slack to
 # spare (cts.tcl, useful skew).
 export TOP_SKEW_ROUNDS = 4
+# A moved register stays within this many ps after the mean. Run 26 held it to TOP_PORT_WINDOW,
+# since moved registers at chain ends became port registers; the chain ends now never move, as in
+# the slice, which takes no window either.
+export TOP_SKEW_WINDOW = 1000
 # Extra hold margin in ps for the registers that capture an input, in the repair after the tree.
 export TOP_INPUT_HOLD_MARGIN = 15
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl

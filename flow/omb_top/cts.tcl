@@ -95,8 +95,13 @@ proc register_arrival {inst} {
 
 set window $::env(TOP_PORT_WINDOW)
 set port_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# The chains' first and last elements (behind scan_in, ahead of scan_out) are port registers in
+# shift mode, and restitch.tcl keeps them at the chain ends: in run 26b's sign-off, two chain-end
+# registers that useful skew had moved set port skew at 64.8 ps (u_setup.high[110] ahead of
+# scan_out[40]'s buffer). scan_en, which reaches every SE pin, is left out.
 set data_ports [get_ports {tri_valid tri_data[*] tri_ready tex_valid tex_last tex_data[*] tex_ready
-  omm_valid omm_data[*] omm_ready l2_in_valid l2_in_data[*] l2_out_valid l2_out_data[*]}]
+  omm_valid omm_data[*] omm_ready l2_in_valid l2_in_data[*] l2_out_valid l2_out_data[*]
+  scan_in[*] scan_out[*]}]
 set captures {}
 foreach cell [get_fanout -from $data_ports -endpoints_only -only_cells] {
   dict set captures [get_full_name $cell] 1
@@ -186,10 +191,11 @@ if {$over > 0} {
 # TOP_SKEW_ROUNDS rounds, measured again after each. In run 26, two rounds with a threshold of 0
 # left u_setup.high[94] at -82.9 ps at global route behind two buffers, still 16 ps ahead of the
 # mean: the partial product needs about 60 ps of skew.
-# Port registers stay in the port window, and the registers that the SDC's port delays refer to
+# Port registers, the chain ends among them, and the registers that the SDC's port delays refer to
 # stay where they are. Hold repair below takes the moved registers' input paths.
 source [file join $::env(TOP_FLOW_DIR) .. common useful_skew.tcl]
-useful_skew $registers $::env(TOP_SKEW_ROUNDS) $::env(SETUP_SLACK_MARGIN) $window $port_master skew_tap
+useful_skew $registers $::env(TOP_SKEW_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(TOP_SKEW_WINDOW) \
+  $port_master skew_tap
 
 # The delay buffers join the supply nets.
 global_connect

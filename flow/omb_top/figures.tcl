@@ -45,7 +45,8 @@ puts [format "figure area_um2 %.1f" $area]
 # skew counts it, once the tree is built.
 if {[info exists ::env(FIGURES_TREE)]} {
   set data_ports [get_ports {tri_valid tri_data[*] tri_ready tex_valid tex_last tex_data[*] tex_ready
-    omm_valid omm_data[*] omm_ready l2_in_valid l2_in_data[*] l2_out_valid l2_out_data[*]}]
+    omm_valid omm_data[*] omm_ready l2_in_valid l2_in_data[*] l2_out_valid l2_out_data[*]
+    scan_in[*] scan_out[*]}]
   set on_port_path {}
   foreach cell [concat [get_fanout -from $data_ports -endpoints_only -only_cells] \
     [get_fanin -to $data_ports -startpoints_only -only_cells]] {
