@@ -39,7 +39,7 @@ HASH_cts = cat $(SLICE_STAMPS)/place.sha; \
   sed '/^\# GLOBAL ROUTE$$/,$$d' $(SLICE_CONFIG) | sha256sum
 HASH_grt = cat $(SLICE_STAMPS)/cts.sha; sha256sum flow/omb_slice/global_route.tcl flow/omb_slice/repair.tcl; sed '/^\# FINISHING$$/,$$d' $(SLICE_CONFIG) | sha256sum
 HASH_route = cat $(SLICE_STAMPS)/grt.sha
-HASH_final = cat $(SLICE_STAMPS)/route.sha; sha256sum $(SLICE_CONFIG)
+HASH_final = cat $(SLICE_STAMPS)/route.sha; sha256sum $(SLICE_CONFIG) flow/omb_slice/regfile_pads.tcl
 
 $(SLICE_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)

@@ -113,3 +113,5 @@ export SKIP_ANTENNA_REPAIR = 1
 # FINISHING
 # The register file has no layout of its own.
 export GDS_ALLOW_EMPTY = fakeregfile.*
+# M4 covers on the register files' supply via pads, ahead of the final database (regfile_pads.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/regfile_pads.tcl
