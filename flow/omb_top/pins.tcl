@@ -19,15 +19,41 @@ proc bits {name width} {
 # Pins go on tracks at a fixed step, centred on the given point of the edge. They are left fixed,
 # because the placement stage no longer sees this script and runs the pin placer on pins that are
 # only placed.
+#
+# On the south and north edges a pin keeps 0.12 um clear of the columns of the top grid's M5
+# supply pairs (pdn.tcl: 0.24 to 0.552 um in every 5.4 um, the first strap centred on its offset).
+# pdngen cuts a strap back where it meets a pin: in top run 26b all but one VSS strap at the spine's
+# foot stopped 0.64 um above the die edge, short of the core's first VSS rail, which had one via over
+# the spine's width. Sign-off's drop analysis (on a copy of run 26b's final database whose 610 nets
+# named after their drivers were renamed) read 26.7 mV
+# (3.8%) on that rail at the foot of the spine against 15.4 mV, with VDD and the rest of the die
+# within the limit. A trial of this script and pdn.tcl on top run 27's floorplan cut back every
+# strap with a pin edge 0.096 um from it and none at 0.12 um, and gave that rail 13 vias, as on the
+# other rails.
+set ::pin_strap_columns {0.24 0.552 5.4}
+set ::pin_strap_clear [expr {0.012 + 0.12}]
+proc strap_free {position} {
+  lassign $::pin_strap_columns low high period
+  set clear $::pin_strap_clear
+  set phase [expr {fmod($position - $low + $clear, $period)}]
+  expr {$phase < 0 || $phase >= $high - $low + 2 * $clear}
+}
+
 proc place_edge {names edge layer offset pitch step middle} {
   set die [[ord::get_db_block] getDieArea]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set die_width [expr {double([$die xMax]) / $units}]
   set die_height [expr {double([$die yMax]) / $units}]
-  set span [expr {([llength $names] - 1) * $pitch * $step}]
-  set first [expr {$offset + $pitch * round(($middle - $span / 2 - $offset) / $pitch)}]
-  set position $first
+  set horizontal [expr {$edge in {south north}}]
+  lassign $::pin_strap_columns low high period
+  set share [expr {$horizontal ? 1.0 - ($high - $low + 2 * $::pin_strap_clear + $pitch * $step) / $period : 1.0}]
+  set span [expr {([llength $names] - 1) * $pitch * $step / $share}]
+  set position [expr {$offset + $pitch * round(($middle - $span / 2 - $offset) / $pitch)}]
+  set first ""
   foreach name $names {
+    while {$horizontal && ![strap_free $position]} {
+      set position [expr {$position + $pitch}]
+    }
     switch $edge {
       south {set location [list $position 0]; set size {0.024 0.24}}
       north {set location [list $position $die_height]; set size {0.024 0.24}}
@@ -35,14 +61,19 @@ proc place_edge {names edge layer offset pitch step middle} {
       east {set location [list $die_width $position]; set size {0.24 0.032}}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    if {$first eq ""} { set first $position }
+    set last $position
     set position [expr {$position + $pitch * $step}]
   }
+  utl::info FLW 946 [format "%d %s pins from %.3f to %.3f um, centred on %.3f um." [llength $names] $edge \
+    $first $last $middle]
 }
 
 # SOUTH EDGE
 # From west to east the left slices' chains, the register port, the triangle port, clocks and test controls,
 # the micromap port, the spine's chains and the right slices' chains, at the foot of the spine.
-# Every third M5 track spreads the 423 pins over 60.8 um of the spine's foot.
+# Every third M5 track, less those beside the supply straps, spreads the 423 pins over 67.4 um of
+# the spine's foot.
 set south {}
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   lappend south "scan_in\[$bit\]" "scan_out\[$bit\]"
