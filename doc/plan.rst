@@ -384,7 +384,7 @@ The busiest cut, at y = 185.8 um, carries 1,862 wires in a 47.4 um window. The r
 
 We take the slice's 42% as the share at which the router converges. The spine's least width is then 1,862 / (0.42 x 62.5) = 71 um, and the 8.64 um grid of the right slices' origin makes it 73.332 um. The die grows from 367.308 to 393.228 um wide (7.1% more area). At that width run 19's demand would take 40% of the raw tracks.
 
-The cells fill about 36% of the area outside the slices at the new width, padding included, so the placement density target is 0.45 to spread them over the added width. The foot's 423 port pins go on every third M5 track, 60.8 um wide.
+The cells fill about 36% of the area outside the slices at the new width, padding included, so the placement density target is 0.45 to spread them over the added width. The foot's 423 port pins go on every third M5 track, 60.8 um wide in run 21. From top run 28 on they also stand 0.12 um clear of the grid's M5 strap columns (see the drop section), 67.4 um wide.
 
 Top power grid
 --------------
@@ -445,3 +445,5 @@ We estimated the drop with OpenROAD's analyze_power_grid under the sign-off's mo
      - 2.00%
 
 M7 every 5.4 um over the slices took VDD from 2.36% to 2.28% and would take half the M7 over the slices from the L2 bus's escapes, so it was left out. On top-place-21 (spine 73.332 um, 70 VDD and 63 VSS bumps) the estimate gave 2.18% on VDD and 2.21% on VSS with both bump grids counted from the die's corner, which put the first row of ground bumps 40 um above the lower slices' foot. With the two grids centred on the die together it gives 2.17% on VDD and 2.08% on VSS (15.2 and 14.6 mV, both at slice terminals), inside the top's share.
+
+The sign-off command's power and ir checks, run alone on a copy of top run 26b's final database (the 610 nets named after their drivers renamed, since the netlist could not be read otherwise), gave 368.2 mW, VDD within the 2.2% (worst 12.8 mV at a slice terminal, 1.8%) and VSS at 3.81% (26.7 mV). The worst VSS nodes lie on the core's first rail at the spine's foot, not at the slices: pdngen had cut all but one of the spine's M5 VSS straps back where they met the 423 south pins, 0.64 um above the die edge, so that rail had one via over the spine's width against 13 on every other rail. The estimate above spreads the spine's power by area and missed it. The pins now keep 0.12 um clear of the strap columns, which is what pdngen needs (0.096 um still cut a strap in a trial of the two scripts on run 27's floorplan, and the rail then had 13 vias). The drop of a routed run with this change is not yet measured.

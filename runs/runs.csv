@@ -89,3 +89,6 @@ top-route-26b,2026-12-25,omb_top,route,,,,,0,,,b4db7f6
 top-final-26b,2026-12-25,omb_top,final,-0.008,-0.021,,,0,,,b4db7f6
 slice-cts-15c,2026-12-25,omb_slice,cts,-0.039,-1.848,0.010,,,,,ccef32d
 slice-grt-15c,2026-12-25,omb_slice,grt,-0.080,-6.538,,5,,,,ccef32d
+slice-cts-15d,2026-12-25,omb_slice,cts,-0.008,-0.042,0.010,,,,,16be45a
+slice-grt-15d,2026-12-25,omb_slice,grt,-0.028,-0.835,,3,,,,16be45a
+top-grt-27,2026-12-25,omb_top,grt,-0.030,-0.100,-0.008,6,,46094,7230.6,16be45a
