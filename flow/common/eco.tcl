@@ -99,18 +99,20 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 # slice run 14's ECO stage estimated -15.5 ps after its repair at a margin of 0, and sign-off read
 # -42.8 ps on the routed result.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -max_passes 50 -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # NEW NETS
 # The nets that the steps above added have no parasitics in this session, so their drivers were
 # sized against pin loads alone: in the sign-off of slice run 14's ECO stage, a buffer that
 # repair_design had added (wire27170) drove its four loads at 0.447 ns at SS. With every net
 # estimated from placement, which leaves the routed nets near their extraction and gives the new
-# ones a wire, slew and capacitance are repaired once more to the same margin.
+# ones a wire, slew and capacitance are repaired once more to the same margin. The slack reported
+# above, on the extraction, is the stage's last figure: on placement estimates the routed slice's
+# hold read 16 ps worse (a trial on slice run 14).
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 foreach object $kept { $object setDoNotTouch 0 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # CHANGED CELLS AND NETS
 set added {}
