@@ -848,3 +848,35 @@ Run 15 (``make slice-grt SLICE_WORK=build/flow/omb_slice15``, 8 threads, fe2ff7d
 All figures are the flow's estimates. Not run: the detailed route (it needs about 26 GB and could not run beside the top's route), sign-off, the ECO stage and views. The 3 gcells over were not traced further than their place.
 
 Run 15 again from its tree stage (ccef32d: nets named apart from their buffers, moved registers kept within 30 ps after the mean): 579 moves on 183 buffers (511, 60, 5 and 3 a round), setup after the tree's repair -38.8 ps on 184 endpoints (TNS -1.85 ns), against -7.9 ps without the window. The window was added because the top's sign-off counted moved registers among its port registers; a moved register can end a scan chain, whose scan_out port makes it a port register, since the chains are ordered after the tree adjustment. Keeping moved registers off the chain ends, rather than capping every move, would keep most of run 15's first gain; it was not tried. At global route this variant reached -79.9 ps after repair (TNS -6.5 ns, 5 gcells over), against -27.6 ps without the window, so the slice's window is set out of reach (1000 ps) until the chains keep moved registers off their ends; the top keeps its 30 ps window.
+
+Run 15d: chain ends kept in place, routed
+-----------------------------------------
+
+Run 15d is run 15's work folder (now ``build/flow/omb_slice``, run 14's kept aside) taken again from its tree stage with ``make slice-grt`` and ``make slice-route`` at 8 threads (16be45a). Its tree stage counts the eight chains' first and last flops among the registers on port paths (1,937 against 1,934), so useful skew leaves them where the tree put them, and takes no window on moved registers. Everything else is run 15's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15 (fe2ff7d)
+     - run 15d
+   * - useful skew
+     - 2,097 moves on 723 buffers
+     - 2,097 moves on 723 buffers
+   * - setup after the tree's repair
+     - -7.9 ps
+     - -7.9 ps (u_step's stream 0 gate enable)
+   * - hold buffers at the tree
+     - 1,045
+     - 1,045
+   * - global route
+     - -27.6 ps, TNS -0.83 ns, 3 gcells over
+     - -27.6 ps, TNS -0.83 ns, 3 gcells over (M4 2, M5 1)
+   * - detailed route
+     -
+     - 1 h 53 min, peak 25.2 GB, 7 markers
+   * - final report (flow's parasitics)
+     -
+     - -12.3 ps, TNS -0.06 ns
+
+The chain ends were port registers already, or did not move, so the tree stage came out as run 15's. The three gcells over at global route lie at register file 6's west edge and inside register file 2's pin edge, on write-data nets that reach a file in each column from hold buffers in the channel between them. Their detailed route left 7 M4 shorts on 5 nets: two write-data nets (net22398, net25353) run M4 into register file 6 from its west edge at y = 74.5 and 75.7 um, inside the band where M6 belongs to the top and M4 and M2 are the file's, so a net from the channel to the file's east pins has no horizontal layer over the file and the global router took the blocked gcells; three nets (at register files 1, 2 and 5) reach a pin along M4 from a V4 just west of the M5 keep-out, 0.3 to 0.5 um inside the file's obstruction. The ECO stage reroutes the marker nets. The cause is in the floorplan: a keep-out of M5 over the whole file width would leave the pins reachable only from outside, and the write data of the two columns would need hold buffers on each side; neither is in this run.
