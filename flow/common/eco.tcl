@@ -94,11 +94,14 @@ dict for {name net} $slew_nets {
   incr split_count
 }
 utl::info FLW 9075 "[dict size $slew_nets] nets over [format %.0f $slew_target] ps at a loaded corner, $split_count of them split."
-repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 # Setup is repaired to ECO_SETUP_MARGIN over zero, since the repaired nets carry no parasitics:
 # slice run 14's ECO stage estimated -15.5 ps after its repair at a margin of 0, and sign-off read
 # -42.8 ps on the routed result.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -max_passes 50 -verbose
+# Hold comes after setup, whose resizing speeds up short paths too: with hold repaired first, slice
+# run 15d's ECO stage went from +2.3 to -27.1 ps of hold (register file margin included) in the setup
+# repair that followed.
+repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
