@@ -102,7 +102,10 @@ export SLICE_SKEW_WINDOW = 1000
 # Run 7 left one gcell over capacity on M4 after 30 extra iterations, in the channel between the
 # register file columns inside the band, where the pins' wires cannot use M6. The detailed router
 # takes it, so congestion is allowed, in the flow's incremental passes too (global_route.tcl).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# 100 congestion passes: a global route of slice run 15d's tree alone (3 threads) left 6 gcells over
+# with 30 passes, on M4 and M5 at the register files' edges, where run 15d's detailed route then
+# left its 7 shorts; with 100 it left none.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Antenna repair after global routing drops a congested route (EST-0005 in the parasitics after

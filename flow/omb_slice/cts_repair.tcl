@@ -24,6 +24,67 @@ while {[llength $nets]} {
 }
 if {![llength $leaves]} { utl::error FLW 9040 "No leaf of the register tree was found." }
 
+# LEAVES ACROSS A REGISTER FILE COLUMN
+# The tree builder clusters flops by distance and does not see the register file columns. The
+# sign-off of slice run 15d's routed database read 104.95 ps of clock slew at TT (60 ps allowed)
+# at u_store.read_address_q[32], east of register file 5, on a leaf whose buffer and other eleven
+# flops stand in the channel west of it: inside the band, where M6 is the top's and the file takes
+# M4, the leaf's wire has no horizontal layer across the file and goes round it. A flop whose leaf
+# buffer stands on the other side of a register file column moves to the nearest leaf buffer on its
+# own side (4 flops on run 15d's tree, each within 7 um of its new buffer).
+proc column_side {x columns} {
+  set side 0
+  foreach column $columns {
+    if {$x >= [lindex $column 1]} { incr side }
+  }
+  return $side
+}
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+set columns [lsort -unique $columns]
+set leaf_drivers {}
+foreach net $leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set leaf_drivers [$net getName] [list $net [$iterm getInst]] }
+  }
+}
+set moved 0
+dict for {name entry} $leaf_drivers {
+  lassign $entry net driver
+  set driver_side [column_side [lindex [$driver getLocation] 0] $columns]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set side [column_side $x $columns]
+    if {$side == $driver_side} continue
+    set best ""
+    set best_far 0
+    dict for {other other_entry} $leaf_drivers {
+      lassign [[lindex $other_entry 1] getLocation] ox oy
+      if {[column_side $ox $columns] != $side} continue
+      set far [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$best eq "" || $far < $best_far} {
+        set best [lindex $other_entry 0]
+        set best_far $far
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 9048 "No leaf buffer on the side of [$inst getName]."
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    utl::info FLW 9047 [format "%s moved from %s across a register file column to %s, %.1f um away." \
+      [$inst getName] $name [$best getName] [expr {$best_far / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+utl::info FLW 9049 "$moved flops moved to a leaf on their side of the register file columns."
+
 # REGISTER FILE CLOCKS
 # Each register file gets a BUFx12 of its own, fed from the input of the nearest leaf buffer and
 # placed beside it, so that the file is clocked at the depth of the flops on that leaf. Hung on the
