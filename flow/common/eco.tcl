@@ -197,8 +197,80 @@ if {[env_var_equals ECO_GLOBAL_ROUTE_ONLY 1]} {
   exit
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 5 -verbose 1
+# PIN ACCESS
+# The detailed router can stop with DRT-1231 (a pin without an access point) on a cell that the
+# repair did not touch: slice run 15d's ECO stage stopped so, six minutes into its route, at
+# g_lane[1].u_lane.window1[70]/SE. The wires of every net on a cell beside an added cell, or one
+# resized to another width (within a row's height), are routed again with the changed nets, and if the router
+# still stops on a pin, the nets of that pin's cell are taken too and the route is run again, up to
+# ECO_ACCESS_ROUNDS times. The pin is read from this stage's log, which the flow writes as it goes.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {round(0.27 * $units)}]
+set bucket [expr {5 * $units}]
+set cells {}
+foreach other [$block getInsts] {
+  if {[[$other getMaster] isBlock]} continue
+  set box [$other getBBox]
+  dict lappend cells [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $other
+}
+set moved_cells $added
+foreach inst $resized {
+  set before [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+  if {[$before getWidth] != [[$inst getMaster] getWidth]} { lappend moved_cells $inst }
+}
+set neighbours 0
+foreach inst $moved_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $cells [list $bx $by]]} continue
+      foreach other [dict get $cells [list $bx $by]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 9076 "$neighbours nets on cells beside [llength $moved_cells] added or widened cells routed again."
+
+proc eco_access_pin {} {
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {![file readable $log]} { return "" }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  return [expr {[llength $pins] ? [lindex $pins end] : ""}]
+}
+set rounds [expr {[info exists ::env(ECO_ACCESS_ROUNDS)] ? $::env(ECO_ACCESS_ROUNDS) : 4}]
+for {set round 0} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1} message]} break
+  set pin [eco_access_pin]
+  if {$round >= $rounds || $pin eq "" || ![string match *DRT-1231* $message]} {
+    utl::error FLW 9077 "Detailed route stopped after $round access rounds: $message"
+  }
+  set inst [$block findInst [file dirname [string map {\\ ""} $pin]]]
+  if {$inst eq "NULL"} { set inst [$block findInst [file dirname $pin]] }
+  if {$inst eq "NULL"} { utl::error FLW 9078 "Cell of pin $pin not found." }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::warn FLW 9079 "Detailed route stopped on $pin without an access point; its cell's nets are routed again."
+}
 
 # FINISHING
 filler_placement $::env(FILL_CELLS)
