@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Top, routed on the 73.332 um spine (run 26b)](runs/omb_top_routed_26b.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs. The slice's hand-off database is now its ECO stage's on run 14, whose whole sign-off gave SIGNOFF FAIL with 26 checks passed: setup -42.8 ps on 46 endpoints, slew and one capacitance pin, and 2 M4 shorts at register file pin edges. The top on slice run 14's views (run 26b) routed with no router marker; its whole sign-off gave SIGNOFF FAIL with 14 checks passed: setup -7.8 ps, routing and LVS clean, one DRC rule inside a slice, hold and slew misses of a few picoseconds, and the checks that read its netlist stopped on nets named after their buffers, a flow fault now fixed for the next run. Every miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs; neither has SIGNOFF PASS. The slice's last route (run 15d, useful skew in the tree stage) times at -12.3 ps with hold met, and misses on 7 M4 shorts at register file edges, one clock pin's slew and 23 slew pins, for its ECO stage and for run 16, whose tree and global route take the fixes. The top's last route (run 26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps; its next run waits for the signed slice. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and results
 
@@ -23,19 +23,19 @@ Figures name their run and commit. The README itself was last written at the com
 | slice utilization | 52% at the floorplan on the frozen scan netlist | 51.9% (57.1% as routed in run 11) | floorplan check, `slice-place-14` |
 | slice outline | at most 22,112 um2, height a multiple of 8.64 um | 159.948 x 138.24 um | `slice-place-14` |
 | top outline | slices abutting the spine, channels at most 10 um | 393.228 x 285.12 um, spine 73.332 um from its routing demand, channel 8.64 um | `top-place-21`, 2b90985 |
-| slice setup, slow corner, extracted | not negative | -42.8 ps, 46 endpoints, 0.43 ns in all after the ECO stage (routed run 14: -70.5 ps, 447 endpoints). Run 15 with useful skew in the tree stage: -7.9 ps after the tree, -27.2 ps at global route (estimate; run 14: -43.4 and -101.2 ps) | whole sign-off of `slice-eco-14`, ef37f8c; `slice-grt-15`, fe2ff7d |
-| slice hold, every corner | not negative | met, worst +4.6 ps after the ECO stage (+7.0 ps routed; run 11 had -1.5 ps at a register file input) | whole sign-off of `slice-eco-14` |
-| slice routing, DRC, LVS | clean | DRC and LVS pass; 2 routing markers, M4 shorts 0.11 um inside register files 1 and 5 at their pin edge (run 11: 6, LVS short at the band). The M5 keep-out that causes them is widened from run 15 on | whole sign-off of `slice-eco-14` |
-| slice clock slew | 60 ps | met (run 14; run 11 had 163 ps on 21 pins) | whole sign-off of `slice-final-14` |
-| slice slew and capacitance | Liberty's limits | 6 pins over at SS (0.447 ns), 19 at FF (0.329 ns, scan enable), 1 capacitance pin, all behind buffers that the ECO stage's own repair added; the stage now splits nets over the limit at any corner (not yet routed) | whole sign-off of `slice-eco-14` |
+| slice setup, slow corner, extracted | not negative | -12.3 ps on 12 endpoints, 51 ps in all, on routed run 15d (useful skew in the tree stage; run 14: -70.5 ps routed, -42.8 ps after its ECO stage). Run 15d's ECO stage estimates +12.5 ps on the extraction; its route and sign-off were under way at this commit | timing groups of `slice-final-15d`, 16be45a; whole sign-off of `slice-eco-14`, ef37f8c |
+| slice hold, every corner | not negative | met, worst +6.0 ps on routed run 15d (run 11 had -1.5 ps at a register file input) | timing groups of `slice-final-15d` |
+| slice routing, DRC, LVS | clean | run 15d's detailed route left 7 M4 shorts on 5 nets at register file edges: write data crossing register file 6 inside the band, after 3 gcells over at global route, and pins reached from a V4 inside the file's obstruction. 100 congestion passes leave no gcell over on run 15d's tree (run 16). Run 14's ECO stage: DRC and LVS pass, 2 shorts | `slice-route-15d`; whole sign-off of `slice-eco-14` |
+| slice clock slew | 60 ps | 104.95 ps at one of 7,285 pins on routed run 15d, a flop east of register file 5 on a channel leaf that cannot cross the file inside the band; the tree stage now moves such flops to a leaf on their side (5 on run 16's tree). Run 14 met it | timing groups of `slice-final-15d` |
+| slice slew and capacitance | Liberty's limits | 23 pins over at SS on routed run 15d, worst 0.339 ns, for its ECO stage, which splits nets over the limit at any corner and repairs the nets it adds once more on placement estimates; run 14's ECO stage left 6, 19 and 1 pins behind buffers its own repair added | timing groups of `slice-final-15d`; whole sign-off of `slice-eco-14` |
 | slice static drop | 0.8% | VDD 0.36%, VSS 0.32% at 90.2 mW (run 14; run 11 had 0.96% and 1.46%); passes after the ECO stage | whole sign-off of `slice-final-14`, `slice-eco-14` |
 | slice SLVT share | at most 35% | 22.5% | targets check, run 11 |
 | top setup and hold | not negative | setup -7.8 ps on 6 endpoints, hold -3.0 ps SS, -8.8 ps FF on scan-in paths in the reorder buffer, L2 inputs met (run 26b, 610 tap and scan-enable nets without parasitics); run 17 had -119.6 and -32.3 ps | sign-off of `top-final-26b`, b4db7f6 |
 | top clock-gate enables | not negative | every one of the 82 gate enables met after the tree (run 20 on, worst +104.1 ps in run 24) | `top-cts-24`, bbe3a9d |
-| top port skew | at most 50 ps | 64.8 ps, 2 of 833 port registers over, both moved by useful skew (run 26b; run 17: 75.2 ps, 254 over); moved registers now stay within 30 ps of the mean | sign-off of `top-final-26b` |
+| top port skew | at most 50 ps | 64.8 ps in run 26b, 2 of 833 port registers over, both chain ends that useful skew had moved (run 17: 75.2 ps, 254 over). Chain ends now count as port registers and never move: none over 50 ps at global route in runs 27 and 28 (estimates, furthest 30.2 and 25.2 ps) | sign-off of `top-final-26b`; `top-grt-27`, `top-grt-28` |
 | top L2 bus hold | not negative | met in run 26b (run 17: -32.3 ps) | sign-off of `top-final-26b` |
-| top routing, DRC, LVS | clean | routing and LVS pass on the 73.332 um spine (run 26b; run 17: 5,591 markers, 113 shorts); the router ended with 0 markers after 7 passes in 3 h 46 min; DRC fails one rule, M4.W.3, with 496 markers over a slice register file's supply bars | sign-off of `top-final-26b` |
-| top static drop | 2.2% | VDD 14.5%, VSS 15.3% (run 17). New grid with bumps at 40 um: 2.17% and 2.08% (estimate on run 21's placement); not measured on run 26b, whose netlist could not be read | `top-final-17`; runs/omb_top_floorplan.rst |
+| top routing, DRC, LVS | clean | routing and LVS pass on the 73.332 um spine (run 26b; run 17: 5,591 markers, 113 shorts); the router ended with 0 markers after 7 passes in 3 h 46 min; DRC fails one rule, M4.W.3, with 496 markers over a slice register file's supply bars: the slice's via pads on the files' 96 nm M4 bars, which now get 120 nm M4 covers in the slice's final stage (from slice run 15d) | sign-off of `top-final-26b` |
+| top static drop | 2.2% | VDD within the limit, VSS 3.81% (26.7 mV) on the core's first VSS rail at the spine's foot, which pdngen had left one via because the south pins cut the M5 straps back; command's power and ir checks on a copy of run 26b's database with its 610 misnamed nets renamed (power 368.2 mW). The pins now keep clear of the strap columns (13 vias on that rail in a trial); run 17 had 14.5% and 15.3% | `--only power,ir` on `top-final-26b`; runs/omb_top_route.rst |
 | scan shift through every chain | every chain shifts | slice 8 chains (run 11), top 41 chains (run 17) | `make check-scan-slice`, `check-scan-top` |
 | four-state reset | no control output unknown | passes at both levels | `make check-reset` |
 | flat timing | setup and hold met, one clock arrival | setup -119.6 ps; hold -145.8 ps SS, -80.5 ps FF in both modes; slices' registers at 436.1 ps and the spine's at 568.2 ps on average; every register clocked in shift mode (estimate: typical register file view) | `make check-flat` (d433422), slice run 11, top run 17; on slice run 14's ECO stage and top run 26b it stopped on 603 partly annotated nets (the naming fault) |
@@ -52,10 +52,10 @@ Each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs 
 Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the outline, spine width, grid and bump derivations), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the full-size RTL, the testbench with coverage and mutants at both levels, constraints for both modes, both levels routed to GDS with a whole sign-off run on record, the slice's ECO stage through routing and sign-off, the hand-off views with their read-back test, and the own checks with their damaged-input tests.
 
 Open, each in signoff/pending with its figure:
-- Slice setup: -42.8 ps after the ECO stage on run 14, from the stepper's 30-cell paths and 68 ps of skew between gated branches against them. Run 15 adds useful skew in the tree stage (-7.9 ps after the tree, -27.6 ps at global route, estimates) and the wider M5 keep-out for the register files' pin edges; its detailed route, ECO stage and sign-off are next.
-- Slice slew and capacitance after the ECO stage, on buffers that its own repair added; the stage now splits nets over the limit at any corner and repairs setup to a 30 ps margin, not yet routed.
-- The top: run 26b's route of the 73.332 um spine is clean in routing and LVS with setup at -7.8 ps, but its netlist names nets after their buffers, which stopped the netlist checks, the drop and the flat check. The next top run, on the views of the slice that is signed and with the naming fix, then its ECO stage for the remaining setup, hold and slew.
+- Slice: run 15d routed at -12.3 ps with hold met; its 7 M4 shorts at register file edges (write data that cannot cross a file inside the band, pins reached from inside a file's obstruction), one clock pin at 104.95 ps and 23 slew pins. Its ECO stage (setup, hold after setup, slew split, marker nets rerouted) was under way at this commit. Run 16 takes the tree stage's column-side fix for leaves and 100 congestion passes at global route.
+- Top: a run on the views of the slice that is signed, with the naming fix, the chain ends kept in place and the south pins clear of the supply straps (trials 27 and 28 on slice run 14's views reached -30.1 and -15.9 ps at global route, estimates), then its ECO stage, whole sign-off and the flat check.
 - Flat timing, which has not been measured since slice run 11 and top run 17.
+- The two levels' restitch.tcl and the delay-buffer loops of useful_skew.tcl and the top's tree stage still repeat each other; folding them changes both levels' tree stages and waits for their next runs.
 
 ## Build and test
 
