@@ -236,6 +236,8 @@ In each slice the eight SRAMs stand against the outer edge, with their pins towa
 
 Every M6 supply pair of the slice (0.288 um straps, 5.4 um pitch) continues through the band, and the band's obstruction fills the gaps between them, so the slice's own signals stay off M6 there. The pairs leave 613 of the band's 719 M6 tracks open for the L2 bus (73 wires), and the sizing is under Slice power grid below. The outline is fixed at RTL freeze and joins the slice's limits as a die-area goal (at most 22,112 um2), so later RTL changes are held to it.
 
+Inside the band a register file column has no horizontal layer over it: M4 and M2 are the file's and M6 is the top's. A net or a clock leaf that joins the channel between the columns to the logic east of them at the band's height goes round the column, up or down to M6 outside the band. Routed slice run 15d showed both costs: two write-data nets into register file 6 and a channel clock leaf with one flop east of register file 5 (104.95 ps of clock slew). The tree stage therefore keeps each flop on a leaf on its own side of the columns, and the global route takes 100 congestion passes, which on run 15d's tree left no gcell over where 30 left six.
+
 The spine holds, from foot to head, the register bridge, triangle intake, output and reorder buffer, setup and dealer at the height of the lower slices' job pins, a station beside each slice's pin group, and fill control at the head. The L2 station sits at the band's height.
 
 Layers and power: slices route on M1 to M6 with M5 and M6 straps, the top on M1 to M7 with M8 and M9 straps. The static drop limit of 3% is shared as 0.8% inside a slice and 2.2% at the top, with 2.5 mW for each SRAM.
