@@ -169,7 +169,9 @@ if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
 set rerouted [lsort -unique $rerouted]
 
 # LEGALIZATION
-# Only new and resized cells may move.
+# Only new and resized cells may move. New cells keep a site clear on each side: slice run 15d's
+# ECO stage stopped twice with DRT-1231 at g_lane[1].u_lane.window1[70]/SE, a cell that it had not
+# changed, also after the nets of the cells beside the changed ones were routed again.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
@@ -177,7 +179,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+foreach inst $added { dpl::set_padding_inst $inst 1 1 }
 detailed_placement
+foreach inst $added { dpl::set_padding_inst $inst 0 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
