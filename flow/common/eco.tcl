@@ -169,9 +169,7 @@ if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
 set rerouted [lsort -unique $rerouted]
 
 # LEGALIZATION
-# Only new and resized cells may move. New cells keep a site clear on each side: slice run 15d's
-# ECO stage stopped twice with DRT-1231 at g_lane[1].u_lane.window1[70]/SE, a cell that it had not
-# changed, also after the nets of the cells beside the changed ones were routed again.
+# Only new and resized cells may move, and new cells keep a site clear on each side.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
@@ -191,6 +189,13 @@ foreach net $rerouted {
 }
 utl::info FLW 9070 "[llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets rerouted."
 
+set access_args {}
+if {[info exists ::env(dbProcessNode)]} { lappend access_args -db_process_node $::env(dbProcessNode) }
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+# Pin access is computed again for the repaired netlist (see PIN ACCESS below).
+pin_access {*}$access_args
+
 # Congestion left by the base route stays for the detailed router, as in the flow.
 global_route -end_incremental -allow_congestion
 
@@ -202,53 +207,14 @@ if {[env_var_equals ECO_GLOBAL_ROUTE_ONLY 1]} {
 }
 
 # PIN ACCESS
-# The detailed router can stop with DRT-1231 (a pin without an access point) on a cell that the
-# repair did not touch: slice run 15d's ECO stage stopped so, six minutes into its route, at
-# g_lane[1].u_lane.window1[70]/SE. The wires of every net on a cell beside an added cell, or one
-# resized to another width (within a row's height), are routed again with the changed nets, and if the router
-# still stops on a pin, the nets of that pin's cell are taken too and the route is run again, up to
-# ECO_ACCESS_ROUNDS times. The pin is read from this stage's log, which the flow writes as it goes.
-set units [$block getDbUnitsPerMicron]
-set reach [expr {round(0.27 * $units)}]
-set bucket [expr {5 * $units}]
-set cells {}
-foreach other [$block getInsts] {
-  if {[[$other getMaster] isBlock]} continue
-  set box [$other getBBox]
-  dict lappend cells [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $other
-}
-set moved_cells $added
-foreach inst $resized {
-  set before [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
-  if {[$before getWidth] != [[$inst getMaster] getWidth]} { lappend moved_cells $inst }
-}
-set neighbours 0
-foreach inst $moved_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
-      if {![dict exists $cells [list $bx $by]]} continue
-      foreach other [dict get $cells [list $bx $by]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-utl::info FLW 9076 "$neighbours nets on cells beside [llength $moved_cells] added or widened cells routed again."
-
+# The detailed router stopped with DRT-1231 (a pin without an access point) in three starts of
+# slice run 15d's ECO stage, six minutes in, at g_lane[1].u_lane.window1[70]/SE, a load that the
+# slew split had moved to a new net; routing again the nets of the cells beside every added or
+# widened cell, then that cell's own nets, and a site of padding around new cells did not clear it.
+# The stored access points are those of the routed database, so pin access is computed again for
+# the repaired netlist, as the flow does ahead of its global route. If the router still stops on a
+# pin, the nets of that pin's cell are routed again and the route is run anew, up to
+# ECO_ACCESS_ROUNDS times; the pin is read from this stage's log, which the flow writes as it goes.
 proc eco_access_pin {} {
   set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
   if {![file readable $log]} { return "" }
