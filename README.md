@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Top, routed on the 73.332 um spine (run 26b)](runs/omb_top_routed_26b.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs; neither has SIGNOFF PASS. The slice's last route (run 15d, useful skew in the tree stage) times at -12.3 ps with hold met, and misses on 7 M4 shorts at register file edges, one clock pin's slew and 23 slew pins, for its ECO stage and for run 16, whose tree and global route take the fixes. The top's last route (run 26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps; its next run waits for the signed slice. Every miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs; neither has SIGNOFF PASS. The slice's last route (run 15d, useful skew in the tree stage) times at -12.3 ps with hold met, and misses on 7 M4 shorts at register file edges, one clock pin's slew and 23 slew pins; run 16's tree and global route take the fixes, and the ECO stage follows it. The top's last route (run 26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps; its next run waits for the signed slice. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Figures name their run and commit. The README itself was last written at the com
 | slice utilization | 52% at the floorplan on the frozen scan netlist | 51.9% (57.1% as routed in run 11) | floorplan check, `slice-place-14` |
 | slice outline | at most 22,112 um2, height a multiple of 8.64 um | 159.948 x 138.24 um | `slice-place-14` |
 | top outline | slices abutting the spine, channels at most 10 um | 393.228 x 285.12 um, spine 73.332 um from its routing demand, channel 8.64 um | `top-place-21`, 2b90985 |
-| slice setup, slow corner, extracted | not negative | -12.3 ps on 12 endpoints, 51 ps in all, on routed run 15d (useful skew in the tree stage; run 14: -70.5 ps routed, -42.8 ps after its ECO stage). Run 15d's ECO stage estimates +12.5 ps on the extraction; its route and sign-off were under way at this commit | timing groups of `slice-final-15d`, 16be45a; whole sign-off of `slice-eco-14`, ef37f8c |
+| slice setup, slow corner, extracted | not negative | -12.3 ps on 12 endpoints, 51 ps in all, on routed run 15d (useful skew in the tree stage; run 14: -70.5 ps routed, -42.8 ps after its ECO stage). Run 15d's ECO stage estimated +12.5 ps on the extraction but stopped in its detailed route (DRT-1231, a pin without access point; the stage now computes pin access again) | timing groups of `slice-final-15d`, 16be45a; whole sign-off of `slice-eco-14`, ef37f8c |
 | slice hold, every corner | not negative | met, worst +6.0 ps on routed run 15d (run 11 had -1.5 ps at a register file input) | timing groups of `slice-final-15d` |
 | slice routing, DRC, LVS | clean | run 15d's detailed route left 7 M4 shorts on 5 nets at register file edges: write data crossing register file 6 inside the band, after 3 gcells over at global route, and pins reached from a V4 inside the file's obstruction. 100 congestion passes leave no gcell over on run 15d's tree (run 16). Run 14's ECO stage: DRC and LVS pass, 2 shorts | `slice-route-15d`; whole sign-off of `slice-eco-14` |
 | slice clock slew | 60 ps | 104.95 ps at one of 7,285 pins on routed run 15d, a flop east of register file 5 on a channel leaf that cannot cross the file inside the band; the tree stage now moves such flops to a leaf on their side (5 on run 16's tree). Run 14 met it | timing groups of `slice-final-15d` |
@@ -52,7 +52,7 @@ Each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs 
 Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the outline, spine width, grid and bump derivations), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the full-size RTL, the testbench with coverage and mutants at both levels, constraints for both modes, both levels routed to GDS with a whole sign-off run on record, the slice's ECO stage through routing and sign-off, the hand-off views with their read-back test, and the own checks with their damaged-input tests.
 
 Open, each in signoff/pending with its figure:
-- Slice: run 15d routed at -12.3 ps with hold met; its 7 M4 shorts at register file edges (write data that cannot cross a file inside the band, pins reached from inside a file's obstruction), one clock pin at 104.95 ps and 23 slew pins. Its ECO stage (setup, hold after setup, slew split, marker nets rerouted) was under way at this commit. Run 16 takes the tree stage's column-side fix for leaves and 100 congestion passes at global route.
+- Slice: run 15d routed at -12.3 ps with hold met; its 7 M4 shorts at register file edges (write data that cannot cross a file inside the band, pins reached from inside a file's obstruction), one clock pin at 104.95 ps and 23 slew pins. Its ECO stage (setup, hold after setup, slew split, marker nets rerouted) stopped three times in its detailed route on a pin without access point; the stage now computes pin access again before routing, not yet run to the end. Run 16 takes the tree stage's column-side fix for leaves and 100 congestion passes at global route.
 - Top: a run on the views of the slice that is signed, with the naming fix, the chain ends kept in place and the south pins clear of the supply straps (trials 27 and 28 on slice run 14's views reached -30.1 and -15.9 ps at global route, estimates), then its ECO stage, whole sign-off and the flat check.
 - Flat timing, which has not been measured since slice run 11 and top run 17.
 - The two levels' restitch.tcl and the delay-buffer loops of useful_skew.tcl and the top's tree stage still repeat each other; folding them changes both levels' tree stages and waits for their next runs.
