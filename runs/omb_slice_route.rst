@@ -888,3 +888,29 @@ Run 15d's ECO stage (``make slice-eco``, 8 threads) was started three times:
 - With hold repaired before setup, its setup repair on the extraction reached +12.5 ps, and hold (register file margin included) went from +2.3 to -27.1 ps in that repair. The stage was stopped in its detailed route, and hold now follows setup: +12.5 ps and +1.5 ps.
 - The second start stopped six minutes into the detailed route with DRT-1231 at g_lane[1].u_lane.window1[70]/SE, a cell that the repair had not changed, on a scan-enable net that the stage had split. Routing again the 1,181 nets on the cells beside the 73 added or widened cells, and then that cell's own nets, did not clear it.
 - The third start legalizes the new cells with a site clear on each side.
+
+Run 16: leaves on their side of the columns, 100 congestion passes
+-------------------------------------------------------------------
+
+Run 16 (``build/flow/omb_slice16``, a copy of run 15d's work folder, ``make slice-grt`` and ``make slice-final`` with ``SLICE_WORK`` set, 8 threads, 84c0ae6) takes run 15d's placement into a tree stage that moves flops sitting across a register file column from their leaf buffer to the nearest leaf buffer on their own side, and a global route with 100 congestion passes in place of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15d
+     - run 16
+   * - flops moved to a leaf on their side
+     -
+     - 5 (u_store.read_address_q[32], u_if.fill_data_q[111] and [35], g_lane[0].u_lane.row_edge3[21], g_lane[1].u_lane.stage3_data[102]), each 2.5 to 6.6 um from its new buffer
+   * - setup after the tree's repair
+     - -7.9 ps
+     - -7.9 ps
+   * - hold buffers at the tree
+     - 1,045
+     - 1,046
+   * - global route
+     - -27.6 ps, TNS -0.83 ns, 3 gcells over
+     - -39.2 ps, TNS -0.58 ns, no gcell over
+
+The detailed route of run 16 was started at 22:25 with 64 passes allowed; it had not ended when this record was written.

@@ -95,3 +95,5 @@ top-grt-27,2026-12-25,omb_top,grt,-0.030,-0.100,-0.008,6,,46094,7230.6,16be45a
 top-grt-28,2026-12-25,omb_top,grt,-0.016,-0.122,-0.007,7,,46745,7288.1,6e30a63
 slice-route-15d,2026-12-25,omb_slice,route,,,,,7,,,16be45a
 slice-final-15d,2026-12-25,omb_slice,final,-0.012,-0.061,,,7,,,16be45a
+slice-cts-16,2026-12-25,omb_slice,cts,-0.008,-0.042,0.010,,,,,84c0ae6
+slice-grt-16,2026-12-25,omb_slice,grt,-0.039,-0.580,,0,,,,84c0ae6
