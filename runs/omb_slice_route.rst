@@ -887,7 +887,8 @@ Run 15d's ECO stage (``make slice-eco``, 8 threads) was started three times:
 
 - With hold repaired before setup, its setup repair on the extraction reached +12.5 ps, and hold (register file margin included) went from +2.3 to -27.1 ps in that repair. The stage was stopped in its detailed route, and hold now follows setup: +12.5 ps and +1.5 ps.
 - The second start stopped six minutes into the detailed route with DRT-1231 at g_lane[1].u_lane.window1[70]/SE, a cell that the repair had not changed, on a scan-enable net that the stage had split. Routing again the 1,181 nets on the cells beside the 73 added or widened cells, and then that cell's own nets, did not clear it.
-- The third start legalizes the new cells with a site clear on each side.
+- The third start legalized the new cells with a site clear on each side and stopped at the same pin.
+- The stage now computes pin access again after its repair (the routed database's access points predate it). A fourth start to global route only (``ECO_GLOBAL_ROUTE_ONLY = 1``, 6 threads, variant eco_try3) ran it in 7 min 40 s; the pin, on net23786 (the lane's scan enable behind place23787, 27 pins, not split, no cell beside it changed), has one preferred access point before and after, so the cause is not found, and whether the stage now routes is known only from its next detailed route. It could not run beside run 16's detailed route (about 24 and 25 GB of the machine's 47).
 
 Run 16: leaves on their side of the columns, 100 congestion passes
 -------------------------------------------------------------------
