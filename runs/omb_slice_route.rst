@@ -879,7 +879,7 @@ Run 15d is run 15's work folder (now ``build/flow/omb_slice``, run 14's kept asi
      -
      - -12.3 ps, TNS -0.06 ns
 
-The chain ends were port registers already, or did not move, so the tree stage came out as run 15's. The three gcells over at global route lie at register file 6's west edge and inside register file 2's pin edge, on write-data nets that reach a file in each column from hold buffers in the channel between them. Their detailed route left 7 M4 shorts on 5 nets: two write-data nets (net22398, net25353) run M4 into register file 6 from its west edge at y = 74.5 and 75.7 um, inside the band where M6 belongs to the top and M4 and M2 are the file's, so a net from the channel to the file's east pins has no horizontal layer over the file and the global router took the blocked gcells; three nets (at register files 1, 2 and 5) reach a pin along M4 from a V4 just west of the M5 keep-out, 0.3 to 0.5 um inside the file's obstruction. The ECO stage reroutes the marker nets. The cause is in the floorplan: a keep-out of M5 over the whole file width would leave the pins reachable only from outside, and the write data of the two columns would need hold buffers on each side; neither is in this run.
+The chain ends were port registers already, or did not move, so the tree stage came out as run 15's. The three gcells over at global route lie at register file 6's west edge and inside register file 2's pin edge, on write-data nets that reach a file in each column from hold buffers in the channel between them. Their detailed route left 7 M4 shorts on 5 nets: two write-data nets (net22398, net25353) run M4 into register file 6 from its west edge at y = 74.5 and 75.7 um, inside the band where M6 belongs to the top and M4 and M2 are the file's, so a net from the channel to the file's east pins has no horizontal layer over the file and the global router took the blocked gcells; three nets (at register files 1, 2 and 5) reach a pin along M4 from a V4 just west of the M5 keep-out, 0.3 to 0.5 um inside the file's obstruction. ``make check-scan-slice`` passes on run 15d's routed database: 8 chains of 910 to 911 flops shift. The ECO stage reroutes the marker nets. The cause is in the floorplan: a keep-out of M5 over the whole file width would leave the pins reachable only from outside, and the write data of the two columns would need hold buffers on each side; neither is in this run.
 
 The routed database was timed with the command's timing groups (``make slice-signoff-base``, 8 threads): setup -12.3 ps on 12 of 15,221 endpoints (51 ps in all, worst g_lane[1].u_lane.walk_slot to excluded2), hold met at every corner (+6.0 ps), 23 slew pins over at SS (worst 0.339 ns at place22544/A), and one clock pin at 104.95 ps at TT, u_store.read_address_q[32], a flop east of register file 5 on a leaf whose buffer and other eleven flops stand in the channel: inside the band that leaf cannot cross the file.
 
