@@ -49,10 +49,10 @@ The RTL was frozen at slice 89e9c16 and top 4e6642b. Since then the spine's cloc
 
 Each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs its ECO stage's database; `make signoff` builds the routed database, times it for the ECO stage's parasitics, runs the ECO stage and signs the result.
 
-Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the outline, spine width, grid and bump derivations), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the full-size RTL, the testbench with coverage and mutants at both levels, constraints for both modes, both levels routed to GDS with a whole sign-off run on record, the slice's ECO stage through routing and sign-off, the hand-off views with their read-back test, and the own checks with their damaged-input tests.
+Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the outline, spine width, grid and bump derivations), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the full-size RTL, the testbench with coverage and mutants at both levels, constraints for both modes, both levels routed to GDS with a whole sign-off run on record, the slice's ECO stage through routing and sign-off on run 14, the hand-off views with their read-back test, and the own checks with their damaged-input tests.
 
 Open, each in signoff/pending with its figure:
-- Slice: run 15d routed at -12.3 ps with hold met; its 7 M4 shorts at register file edges (write data that cannot cross a file inside the band, pins reached from inside a file's obstruction), one clock pin at 104.95 ps and 23 slew pins. Its ECO stage (setup, hold after setup, slew split, marker nets rerouted) stopped three times in its detailed route on a pin without access point; the stage now computes pin access again before routing, not yet run to the end. Run 16 takes the tree stage's column-side fix for leaves and 100 congestion passes at global route.
+- Slice: run 15d routed at -12.3 ps with hold met; its 7 M4 shorts at register file edges (write data that cannot cross a file inside the band, pins reached from inside a file's obstruction), one clock pin at 104.95 ps and 23 slew pins. Its ECO stage (setup, hold after setup, slew split, marker nets rerouted) stopped three times in its detailed route on a pin without access point; the stage now computes pin access again before routing, not yet run to the end. Run 16 takes the tree stage's column-side fix for leaves and 100 congestion passes at global route (no gcell over, -39.2 ps); its detailed route was under way at this commit in its own work folder.
 - Top: a run on the views of the slice that is signed, with the naming fix, the chain ends kept in place and the south pins clear of the supply straps (trials 27 and 28 on slice run 14's views reached -30.1 and -15.9 ps at global route, estimates), then its ECO stage, whole sign-off and the flat check.
 - Flat timing, which has not been measured since slice run 11 and top run 17.
 - The two levels' restitch.tcl and the delay-buffer loops of useful_skew.tcl and the top's tree stage still repeat each other; folding them changes both levels' tree stages and waits for their next runs.
