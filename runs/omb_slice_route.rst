@@ -914,4 +914,4 @@ Run 16 (``build/flow/omb_slice16``, a copy of run 15d's work folder, ``make slic
      - -27.6 ps, TNS -0.83 ns, 3 gcells over
      - -39.2 ps, TNS -0.58 ns, no gcell over
 
-The detailed route of run 16 was started at 22:25 with 64 passes allowed; it had not ended when this record was written.
+The detailed route of run 16 (64 passes allowed) took 1 h 19 min at a peak of 25.1 GB and ended with no router marker (25,777, 4,211, 3,251 ... 2, 0), against run 15d's 7 shorts. Its final report reads -10.5 ps (TNS -0.10 ns). The command's timing groups on it (``make slice-signoff-base``, 8 threads, after the work folder took run 15d's place as ``build/flow/omb_slice``; run 15d is kept as ``build/flow/omb_slice15d``): setup -10.5 ps on 23 endpoints (97 ps in all, worst g_lane[1].u_lane.excluded1 to u_step.g_stream[1].range_value[50]), hold met at every corner, clock slew within 60 ps at every pin (run 15d: 104.95 ps at one), and slew over 0.32 ns at 12 pins at SS and 3 at TT and FF (worst 0.414 ns at _091759_/A). The command's routing, DRC and LVS checks, and the ECO stage, have not run on it. Picture: runs/omb_slice_routed_16.png.

@@ -97,3 +97,5 @@ slice-route-15d,2026-12-25,omb_slice,route,,,,,7,,,16be45a
 slice-final-15d,2026-12-25,omb_slice,final,-0.012,-0.061,,,7,,,16be45a
 slice-cts-16,2026-12-25,omb_slice,cts,-0.008,-0.042,0.010,,,,,84c0ae6
 slice-grt-16,2026-12-25,omb_slice,grt,-0.039,-0.580,,0,,,,84c0ae6
+slice-route-16,2026-12-26,omb_slice,route,,,,,0,,,84c0ae6
+slice-final-16,2026-12-26,omb_slice,final,-0.011,-0.097,,,0,,,84c0ae6
