@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Top, routed on the 73.332 um spine (run 26b)](runs/omb_top_routed_26b.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs; neither has SIGNOFF PASS. The slice's last route (run 15d, useful skew in the tree stage) times at -12.3 ps with hold met, and misses on 7 M4 shorts at register file edges, one clock pin's slew and 23 slew pins; run 16's tree and global route take the fixes, and the ECO stage follows it. The top's last route (run 26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps; its next run waits for the signed slice. Every miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs; neither has SIGNOFF PASS. The slice's last route (run 16) ended with no router marker and times at -10.5 ps with hold and clock slew met and 12 slew pins over, which its ECO stage is to take; that stage stopped in its detailed route on run 15d and has not run on run 16. The top's last route (run 26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps; its next run waits for the signed slice. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and results
 
@@ -23,11 +23,11 @@ Figures name their run and commit. The README itself was last written at the com
 | slice utilization | 52% at the floorplan on the frozen scan netlist | 51.9% (57.1% as routed in run 11) | floorplan check, `slice-place-14` |
 | slice outline | at most 22,112 um2, height a multiple of 8.64 um | 159.948 x 138.24 um | `slice-place-14` |
 | top outline | slices abutting the spine, channels at most 10 um | 393.228 x 285.12 um, spine 73.332 um from its routing demand, channel 8.64 um | `top-place-21`, 2b90985 |
-| slice setup, slow corner, extracted | not negative | -12.3 ps on 12 endpoints, 51 ps in all, on routed run 15d (useful skew in the tree stage; run 14: -70.5 ps routed, -42.8 ps after its ECO stage). Run 15d's ECO stage estimated +12.5 ps on the extraction but stopped in its detailed route (DRT-1231, a pin without access point; the stage now computes pin access again) | timing groups of `slice-final-15d`, 16be45a; whole sign-off of `slice-eco-14`, ef37f8c |
-| slice hold, every corner | not negative | met, worst +6.0 ps on routed run 15d (run 11 had -1.5 ps at a register file input) | timing groups of `slice-final-15d` |
-| slice routing, DRC, LVS | clean | run 15d's detailed route left 7 M4 shorts on 5 nets at register file edges: write data crossing register file 6 inside the band, after 3 gcells over at global route, and pins reached from a V4 inside the file's obstruction. 100 congestion passes leave no gcell over on run 15d's tree (run 16). Run 14's ECO stage: DRC and LVS pass, 2 shorts | `slice-route-15d`; whole sign-off of `slice-eco-14` |
-| slice clock slew | 60 ps | 104.95 ps at one of 7,285 pins on routed run 15d, a flop east of register file 5 on a channel leaf that cannot cross the file inside the band; the tree stage now moves such flops to a leaf on their side (5 on run 16's tree). Run 14 met it | timing groups of `slice-final-15d` |
-| slice slew and capacitance | Liberty's limits | 23 pins over at SS on routed run 15d, worst 0.339 ns, for its ECO stage, which splits nets over the limit at any corner and repairs the nets it adds once more on placement estimates; run 14's ECO stage left 6, 19 and 1 pins behind buffers its own repair added | timing groups of `slice-final-15d`; whole sign-off of `slice-eco-14` |
+| slice setup, slow corner, extracted | not negative | -10.5 ps on 23 endpoints, 97 ps in all, on routed run 16 (run 15d: -12.3 ps; run 14: -70.5 ps routed, -42.8 ps after its ECO stage). The ECO stage on run 15d estimated +12.5 ps after repair but stopped in its detailed route (DRT-1231, a pin without access point; the stage now computes pin access again) | timing groups of `slice-final-16`, 84c0ae6; whole sign-off of `slice-eco-14`, ef37f8c |
+| slice hold, every corner | not negative | met on routed runs 15d (+6.0 ps) and 16 (run 11 had -1.5 ps at a register file input) | timing groups of `slice-final-15d`, `slice-final-16` |
+| slice routing, DRC, LVS | clean | run 16's detailed route ended with no router marker (run 15d: 7 M4 shorts at register file edges after 3 gcells over at global route; run 16 took 100 congestion passes and had none over); the command's routing, DRC and LVS checks have not run on it. Run 14's ECO stage: DRC and LVS pass, 2 shorts | `slice-route-16`, `slice-route-15d`; whole sign-off of `slice-eco-14` |
+| slice clock slew | 60 ps | met on routed run 16; run 15d had 104.95 ps at a flop across register file 5 from its leaf, which run 16's tree stage moves to a leaf on its side (5 flops) | timing groups of `slice-final-16`, `slice-final-15d` |
+| slice slew and capacitance | Liberty's limits | 12 pins over at SS and 3 at TT and FF on routed run 16, worst 0.414 ns, for the ECO stage; run 14's ECO stage left 6, 19 and 1 pins behind buffers its own repair added | timing groups of `slice-final-16`; whole sign-off of `slice-eco-14` |
 | slice static drop | 0.8% | VDD 0.36%, VSS 0.32% at 90.2 mW (run 14; run 11 had 0.96% and 1.46%); passes after the ECO stage | whole sign-off of `slice-final-14`, `slice-eco-14` |
 | slice SLVT share | at most 35% | 22.5% | targets check, run 11 |
 | top setup and hold | not negative | setup -7.8 ps on 6 endpoints, hold -3.0 ps SS, -8.8 ps FF on scan-in paths in the reorder buffer, L2 inputs met (run 26b, 610 tap and scan-enable nets without parasitics); run 17 had -119.6 and -32.3 ps | sign-off of `top-final-26b`, b4db7f6 |
@@ -52,7 +52,7 @@ Each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs 
 Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the outline, spine width, grid and bump derivations), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the full-size RTL, the testbench with coverage and mutants at both levels, constraints for both modes, both levels routed to GDS with a whole sign-off run on record, the slice's ECO stage through routing and sign-off on run 14, the hand-off views with their read-back test, and the own checks with their damaged-input tests.
 
 Open, each in signoff/pending with its figure:
-- Slice: run 15d routed at -12.3 ps with hold met; its 7 M4 shorts at register file edges (write data that cannot cross a file inside the band, pins reached from inside a file's obstruction), one clock pin at 104.95 ps and 23 slew pins. Its ECO stage (setup, hold after setup, slew split, marker nets rerouted) stopped three times in its detailed route on a pin without access point; the stage now computes pin access again before routing, not yet run to the end. Run 16 takes the tree stage's column-side fix for leaves and 100 congestion passes at global route (no gcell over, -39.2 ps); its detailed route was under way at this commit in its own work folder.
+- Slice: run 16 routed with no router marker, at -10.5 ps with hold and clock slew met and 12 slew pins over at SS; the command's routing, DRC and LVS checks, the ECO stage and the whole sign-off are next. The ECO stage stopped three times on run 15d in its detailed route on a pin without access point; it now computes pin access again before routing, not yet run to the end.
 - Top: a run on the views of the slice that is signed, with the naming fix, the chain ends kept in place and the south pins clear of the supply straps (trials 27 and 28 on slice run 14's views reached -30.1 and -15.9 ps at global route, estimates), then its ECO stage, whole sign-off and the flat check.
 - Flat timing, which has not been measured since slice run 11 and top run 17.
 - The two levels' restitch.tcl and the delay-buffer loops of useful_skew.tcl and the top's tree stage still repeat each other; folding them changes both levels' tree stages and waits for their next runs.
