@@ -89,6 +89,9 @@ export TOP_SKEW_ROUNDS = 4
 # since moved registers at chain ends became port registers; the chain ends now never move, as in
 # the slice, which takes no window either.
 export TOP_SKEW_WINDOW = 1000
+# A register further than this many um from its clock driver gets a clock buffer of its own
+# halfway along (cts.tcl, far clock sinks).
+export TOP_FAR_SINK = 60
 # Extra hold margin in ps for the registers that capture an input, in the repair after the tree.
 export TOP_INPUT_HOLD_MARGIN = 15
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl

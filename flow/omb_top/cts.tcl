@@ -197,6 +197,61 @@ source [file join $::env(TOP_FLOW_DIR) .. common useful_skew.tcl]
 useful_skew $registers $::env(TOP_SKEW_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(TOP_SKEW_WINDOW) \
   $port_master skew_tap
 
+# FAR CLOCK SINKS
+# Top run 26b's sign-off had one clock pin over the 60 ps clock slew limit, u_tri_in.skid_entry[0]
+# at 64.6 ps (TT): placement put that register 88.6 um from its leaf buffer, whose other registers
+# stand within 11 um of it, and no leaf of its gated tree stands nearer (65.8 ps at SS on run 28's
+# tree, placement parasitics). A register further than TOP_FAR_SINK um from the cell that drives
+# its clock gets a buffer of its own halfway along, which took that pin to 37.6 ps in a trial on
+# run 28's tree; only that register was over 60 um there. The tree's own buffers are left to the
+# tree builder.
+proc far_clock_sinks {limit_um master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+  set moves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} continue
+    foreach iterm [$net getITerms] {
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$sink_master isBlock] || [[$iterm getMTerm] getName] ne "CLK"
+          || !([string match {*DFF*} [$sink_master getName]] || [string match {SDF*} [$sink_master getName]])} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found && abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend moves [list $iterm $net $dx $dy $x $y]
+      }
+    }
+  }
+  set count 0
+  foreach move $moves {
+    lassign $move iterm net dx dy x y
+    set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+    set inner [odb::dbNet_create $block ${prefix}_${count}_net]
+    $inner setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm Y] connect $inner
+    $buffer setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 950 [format "%s, %.1f um from the driver of %s, behind %s" [[$iterm getInst] getName] \
+      [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}] [$net getName] ${prefix}_$count]
+    incr count
+  }
+  return $count
+}
+far_clock_sinks $::env(TOP_FAR_SINK) BUFx4_ASAP7_75t_L far_tap
+estimate_parasitics -placement
+
 # The delay buffers join the supply nets.
 global_connect
 
