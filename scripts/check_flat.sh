@@ -1,29 +1,10 @@
 #!/usr/bin/env bash
 set -uo pipefail
 out=${OUT:-build/checks/flat}
-slice_results=build/flow/omb_slice/results/asap7/omb_slice/base
-top_results=build/flow_top/results/asap7/omb_top/base
-# The ECO stage's routed database, which is the one signed, comes first where it exists.
-slice_eco=build/flow/omb_slice/results/asap7/omb_slice/eco
-top_eco=build/flow_top/results/asap7/omb_top/eco
+CHECK_NAME="FLAT TIMING"
+source "$(dirname "$0")/check_common.sh"
 
-fail() {
-  echo "FLAT TIMING FAIL: $*"
-  exit 1
-}
-
-latest() {
-  for database in "$@"; do
-    if [ -f "$database" ]; then
-      echo "$database"
-      return
-    fi
-  done
-}
-
-for tool in openroad sta timeout; do
-  command -v "$tool" > /dev/null || fail "missing tool $tool"
-done
+require_tools openroad sta timeout
 [ -n "${SLOW_LIBS:-}" ] && [ -n "${FAST_LIBS:-}" ] || fail "SLOW_LIBS and FAST_LIBS are not set"
 rm -rf "$out"
 mkdir -p "$out/liberty"

@@ -2,33 +2,14 @@
 set -euo pipefail
 level=${1:-}
 out=${OUT:-build/checks/scan/$level}
-slice_results=build/flow/omb_slice/results/asap7/omb_slice/base
-top_results=build/flow_top/results/asap7/omb_top/base
-# The ECO stage's routed database, which is the one signed, comes first where it exists.
-slice_eco=build/flow/omb_slice/results/asap7/omb_slice/eco
-top_eco=build/flow_top/results/asap7/omb_top/eco
-
-fail() {
-  echo "SCAN SHIFT FAIL: $*"
-  exit 1
-}
-
-latest() {
-  for database in "$@"; do
-    if [ -f "$database" ]; then
-      echo "$database"
-      return
-    fi
-  done
-}
+CHECK_NAME="SCAN SHIFT"
+source "$(dirname "$0")/check_common.sh"
 
 case $level in
   slice | top) ;;
   *) fail "level must be slice or top, not '$level'" ;;
 esac
-for tool in openroad python3 verilator timeout; do
-  command -v "$tool" > /dev/null || fail "missing tool $tool"
-done
+require_tools openroad python3 verilator timeout
 [ -n "${CELL_MODELS:-}" ] && [ -f "$CELL_MODELS" ] || fail "no cell models '${CELL_MODELS:-}'"
 rm -rf "$out"
 mkdir -p "$out"

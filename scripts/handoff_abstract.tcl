@@ -1,19 +1,6 @@
-proc fail {message} {
-  puts "HANDOFF READ FAIL: $message"
-  exit 1
-}
-
-foreach variable {LEVEL LEFS LEF MODEL} {
-  if {![info exists ::env($variable)]} {
-    fail "$variable is not set"
-  }
-}
+source [file join [file dirname [info script]] handoff_common.tcl]
+require_files {LEVEL LEFS LEF MODEL} {LEFS LEF MODEL}
 set level $::env(LEVEL)
-foreach file [concat $::env(LEFS) $::env(LEF) $::env(MODEL)] {
-  if {![file exists $file]} {
-    fail "no file $file"
-  }
-}
 
 # ABSTRACT
 foreach lef $::env(LEFS) {
@@ -52,29 +39,7 @@ set model_cell [get_lib_cells -quiet ${level}_slow/$level]
 if {$model_cell eq ""} {
   fail "[file tail $::env(MODEL)] has no cell ${level}_slow/$level"
 }
-set pins {}
-foreach pin [get_lib_pins -of_objects $model_cell] {
-  set name [get_name $pin]
-  if {![$pin is_bus] && $name ni {VDD VSS}} {
-    dict set pins $name [get_property $pin direction]
-  }
-}
-set misses {}
-dict for {name direction} $terms {
-  if {![dict exists $pins $name]} {
-    lappend misses "$name missing in the model"
-  } elseif {[dict get $pins $name] ne $direction} {
-    lappend misses "$name $direction in the abstract, [dict get $pins $name] in the model"
-  }
-}
-dict for {name direction} $pins {
-  if {![dict exists $terms $name]} {
-    lappend misses "$name only in the model"
-  }
-}
-if {[llength $misses]} {
-  fail "abstract and model differ at [llength $misses] pins: [lrange $misses 0 4]"
-}
+compare_with_model abstract $terms [model_signal_pins $model_cell]
 puts [format "HANDOFF READ PASS: %s abstract, %d signal pins as in the slow model, supplies %s, %.3f x %.3f um" \
   $level [dict size $terms] [lsort $supplies] [expr {[$master getWidth] / double($micron)}] \
   [expr {[$master getHeight] / double($micron)}]]

@@ -1,20 +1,7 @@
-proc fail {message} {
-  puts "HANDOFF READ FAIL: $message"
-  exit 1
-}
-
-foreach variable {LEVEL CORNER LIBS MODEL NETLIST SPEF SDC} {
-  if {![info exists ::env($variable)]} {
-    fail "$variable is not set"
-  }
-}
+source [file join [file dirname [info script]] handoff_common.tcl]
+require_files {LEVEL CORNER LIBS MODEL NETLIST SPEF SDC} {LIBS MODEL NETLIST SPEF SDC}
 set level $::env(LEVEL)
 set corner $::env(CORNER)
-foreach file [concat $::env(LIBS) $::env(MODEL) $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
-  if {![file exists $file]} {
-    fail "no file $file"
-  }
-}
 
 # LIBERTY
 # At the top, the slice's hand-off model of this corner stands in LIBS, so each slice links as it.
@@ -49,29 +36,7 @@ set ports {}
 foreach port [get_ports *] {
   dict set ports [get_full_name $port] [get_property $port direction]
 }
-set pins {}
-foreach pin [get_lib_pins -of_objects $model_cell] {
-  set name [get_name $pin]
-  if {![$pin is_bus] && $name ni {VDD VSS}} {
-    dict set pins $name [get_property $pin direction]
-  }
-}
-set misses {}
-dict for {name direction} $ports {
-  if {![dict exists $pins $name]} {
-    lappend misses "$name missing"
-  } elseif {[dict get $pins $name] ne $direction} {
-    lappend misses "$name $direction in the netlist, [dict get $pins $name] in the model"
-  }
-}
-dict for {name direction} $pins {
-  if {![dict exists $ports $name]} {
-    lappend misses "$name only in the model"
-  }
-}
-if {[llength $misses]} {
-  fail "model and netlist differ at [llength $misses] pins: [lrange $misses 0 4]"
-}
+compare_with_model netlist $ports [model_signal_pins $model_cell]
 
 # PARASITICS
 # Only drivers without loads (unused outputs, the tree's dummy loads) may lack parasitics.

@@ -2,6 +2,7 @@
 # The SDC places its port delays at the registers' mean arrival once the tree is built.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+source [file join $::env(TOP_FLOW_DIR) .. common clock_tap.tcl]
 estimate_parasitics -placement
 
 # SLICE CLOCK PINS
@@ -47,17 +48,8 @@ foreach pin [get_pins u_slice_*/clk] {
     set batch [expr {max(1, int(round(($aim - $arrival) / $step)))}]
     for {set k 0} {$k < $batch && $added < 16} {incr k} {
       set iterm [[$block findInst $slice] findITerm clk]
-      set net [$iterm getNet]
-      set buffer [odb::dbInst_create $block $delay_master slice_tap_${slice}_$added]
-      set inner [odb::dbNet_create $block slice_tap_${slice}_${added}_net]
-      $inner setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      $iterm disconnect
-      $iterm connect $inner
-      [$buffer findITerm Y] connect $inner
       lassign [$iterm getAvgXY] found x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      clock_tap $delay_master slice_tap_${slice}_$added [$iterm getNet] [list $iterm] $x $y
       incr added
     }
     estimate_parasitics -placement
@@ -157,22 +149,7 @@ for {set round 0} {1} {incr round} {
   }
 
   dict for {name pins} $early {
-    set buffer [odb::dbInst_create $block $port_master port_tap_${round}_$port_buffers]
-    set inner [odb::dbNet_create $block port_tap_${round}_${port_buffers}_net]
-    $inner setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $name]
-    [$buffer findITerm Y] connect $inner
-    set xs {}
-    set ys {}
-    foreach clock_pin $pins {
-      $clock_pin disconnect
-      $clock_pin connect $inner
-      lassign [[$clock_pin getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setPlacementStatus PLACED
+    clock_tap $port_master port_tap_${round}_$port_buffers [$block findNet $name] $pins {*}[clock_tap_centroid $pins]
     incr port_buffers
   }
   estimate_parasitics -placement
@@ -234,15 +211,7 @@ proc far_clock_sinks {limit_um master_name prefix} {
   set count 0
   foreach move $moves {
     lassign $move iterm net dx dy x y
-    set buffer [odb::dbInst_create $block $master ${prefix}_$count]
-    set inner [odb::dbNet_create $block ${prefix}_${count}_net]
-    $inner setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    $iterm disconnect
-    $iterm connect $inner
-    [$buffer findITerm Y] connect $inner
-    $buffer setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
-    $buffer setPlacementStatus PLACED
+    clock_tap $master ${prefix}_$count $net [list $iterm] [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
     utl::info FLW 950 [format "%s, %.1f um from the driver of %s, behind %s" [[$iterm getInst] getName] \
       [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}] [$net getName] ${prefix}_$count]
     incr count

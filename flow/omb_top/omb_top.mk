@@ -41,7 +41,7 @@ TOP_HASH_place = cat $(TOP_STAMPS)/floorplan.sha; $(call top_config_until,CLOCK 
   $(call top_flow_value,FAST_LIB_FILES)
 TOP_HASH_cts = cat $(TOP_STAMPS)/place.sha; $(call top_config_until,GLOBAL ROUTE); \
   sha256sum $(call top_flow_value,PRE_CTS_TCL) $(call top_flow_value,POST_CTS_TCL) $(call top_flow_value,TOP_SDC) \
-  $(TOP_FLOW_DIR)/restitch.tcl $(CURDIR)/flow/common/useful_skew.tcl $(call top_flow_value,TOP_SLICE_INSERTION)
+  $(TOP_FLOW_DIR)/restitch.tcl $(CURDIR)/flow/common/useful_skew.tcl $(CURDIR)/flow/common/clock_tap.tcl $(call top_flow_value,TOP_SLICE_INSERTION)
 TOP_HASH_grt = cat $(TOP_STAMPS)/cts.sha; $(call top_config_until,DETAILED ROUTE); sha256sum $(call top_flow_value,PRE_GLOBAL_ROUTE_TCL)
 TOP_HASH_route = cat $(TOP_STAMPS)/grt.sha; $(call top_config_until,FINAL)
 TOP_HASH_final = cat $(TOP_STAMPS)/route.sha; sha256sum $(TOP_CONFIG) $(call top_flow_value,PRE_FINAL_REPORT_TCL) \
