@@ -113,8 +113,24 @@ report_worst_slack -min -digits 1
 # ones a wire, slew and capacitance are repaired once more to the same margin. The slack reported
 # above, on the extraction, is the stage's last figure: on placement estimates the routed slice's
 # hold read 16 ps worse (a trial on slice run 14).
+# Only the new and rewired nets are repaired here. The nets that the steps above left as routed
+# were judged on their extraction, and a placement estimate misreads a routed net that goes round
+# a macro: in slice run 16's ECO stage this repair buffered a register file's write-data net
+# (2 buffers, the one slew violation it found), and the incremental global route stopped on the
+# new net beside the file's pin (GRT-0183).
 estimate_parasitics -placement
+set unchanged {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $connections $name]
+      && [dict get $connections $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend unchanged $net
+  }
+}
+utl::info FLW 9080 "[llength $unchanged] unchanged nets left as routed in the repair on placement estimates."
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+foreach net $unchanged { $net setDoNotTouch 0 }
 foreach object $kept { $object setDoNotTouch 0 }
 
 # CHANGED CELLS AND NETS

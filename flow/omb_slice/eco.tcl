@@ -14,14 +14,22 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   foreach name {rclk wclk} {
     lappend regfile_clock_pins [sta::find_pin "[$inst getName]/$name"]
-    lappend kept [[$inst findITerm $name] getNet]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend kept $net }
   }
 }
 set_clock_uncertainty -hold [expr {8 + $::env(SLICE_REGFILE_HOLD_MARGIN)}] $regfile_clock_pins
 
 # KEPT NETS
-# The register files' clock nets and the scan ports' nets, with their drivers, stay as the flow
-# built them. Repair would otherwise buffer or size them.
+# The nets at the register files' pins and the scan ports' nets, with their drivers, stay as the
+# flow built them. Repair would otherwise buffer or size them. The register files' data, address
+# and enable nets are kept too since slice run 16's ECO stage stopped in its incremental global
+# route (GRT-0183, heap underflow in the 3D maze, a fault of this router version that later
+# releases recover from) on a net that the slew repair on placement estimates had made: a buffer
+# 1.4 um west of register file 6 driving its wdata_in[19] pin. On run 16's extraction these nets
+# met slew (the repair on extraction left them alone) and hold was met at every register file pin.
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
     lappend kept [$bterm getNet]
