@@ -5,8 +5,9 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG := $(CURDIR)/flow/omb_top/config.mk
 TOP_FLOW_DIR := $(CURDIR)/flow/omb_top
 TOP_EARLY := $(CURDIR)/build/signoff-early/omb_top
-# Seven threads leave the rest of the machine's fifteen to a slice run beside the top's.
-TOP_CORES := 7
+# Twelve threads: the top's detailed route is the longest step of the build (3 h 46 min at seven
+# threads in run 26b), and three of the machine's fifteen are left to a slice sign-off beside it.
+TOP_CORES := 12
 
 # The platform's list, and DFFHQx4, which has no scan twin. The platform sets the list itself, so
 # it goes on the flow's command line.
