@@ -40,6 +40,98 @@ global_route -start_incremental
 # repair does not close. The nets and cells that the level's script lists in kept are dont_touch
 # for the repair alone.
 foreach object $kept { $object setDoNotTouch 1 }
+
+# CLOCK TREE
+# The tree's cells (buffers, clock gates, dummy loads: every cell on a clock net but the
+# registers) stay as the tree stage built them, since sign-off keeps the clock tree frozen. Slice
+# run 16's ECO stage failed that check on six cells that its setup repair had moved to a faster
+# threshold voltage: a leaf buffer and five of the stepper's clock gates.
+set tree_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]
+        || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    dict set tree_cells [$inst getName] $inst
+  }
+}
+set tree_cells [dict values $tree_cells]
+utl::info FLW 9081 "[llength $tree_cells] clock tree cells kept."
+
+# Nets with a pin over the given slew at a loaded corner, on the parasitics at hand, by name; the
+# limit is set back to the kit's afterwards. Clock, supply and kept nets are left out.
+proc eco_slew_nets {target} {
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 9074 "slew report pin $name not found" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+set slew_target [expr {$::env(ECO_MAX_SLEW) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+# ROUTED REPEATERS
+# A routed net that goes round a macro is far longer than its pins' spread, and repair_design,
+# which buffers along the straight line between the pins, left such a net's far loads over the
+# limit: in the sign-off of slice run 16's ECO stage, net27212 reached three NOR2 loads in the
+# channel between the register file columns from a BUFx16f east of the columns over 246 um of
+# wire, down the column's east side and round its foot, where the loads lie 60 to 92 um from the
+# driver (0.401 ns at SS). A net over the slew target on the extraction whose wire to its farthest
+# load is more than twice that load's distance from the driver gets a repeater halfway along that
+# wire, in front of the loads that lie beyond the halfway point.
+source [file join [file dirname [info script]] route_midpoint.tcl]
+set repeater_master BUFx8_ASAP7_75t_R
+set repeaters 0
+set micron [$block getDbUnitsPerMicron]
+dict for {name net} [eco_slew_nets $slew_target] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [$net getWire] eq "NULL"} continue
+  set farthest {}
+  set ways {}
+  foreach load $loads {
+    set way [route_midpoint $net $driver $load]
+    if {$way eq ""} continue
+    dict set ways [$load getId] [lindex $way 2]
+    if {$farthest eq "" || [lindex $way 2] > [lindex $farthest 1 2]} { set farthest [list $load $way] }
+  }
+  if {$farthest eq ""} continue
+  lassign $farthest load way
+  lassign $way mx my total
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$load getAvgXY] found lx ly
+  set straight [expr {abs($dx - $lx) + abs($dy - $ly)}]
+  if {$total <= 2 * $straight} continue
+  set behind {}
+  foreach other $loads {
+    if {[dict exists $ways [$other getId]] && [dict get $ways [$other getId]] > $total / 2.0} {
+      lappend behind [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+    }
+  }
+  insert_buffer -buffer_cell $repeater_master -net $name -load_pins $behind \
+    -location [list [expr {$mx / double($micron)}] [expr {$my / double($micron)}]] \
+    -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+  utl::info FLW 9082 [format "%s: %.1f um of wire to %s, %.1f um away; repeater at (%.2f, %.2f) um before %d of %d loads" \
+    $name [expr {$total / double($micron)}] [[$load getInst] getName] [expr {$straight / double($micron)}] \
+    [expr {$mx / double($micron)}] [expr {$my / double($micron)}] [llength $behind] [llength $loads]]
+  incr repeaters
+}
+utl::info FLW 9083 "$repeaters routed repeaters."
 # Slew is repaired to ECO_SLEW_MARGIN percent under the limit, since nets that the repair adds
 # have no parasitics here and sign-off reads slew on its own extraction.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -52,21 +144,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # loads are halved along the longer side of their box, each half behind a buffer of its own at the
 # half's centre. Nets that the repair itself has just added carry no parasitics here and are not
 # seen (EST-0027).
-set slew_target [expr {$::env(ECO_MAX_SLEW) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-set_max_transition $slew_target [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-set slew_nets {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 9074 "slew report pin $name not found" }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
-  dict set slew_nets [$net getName] $net
-}
+set slew_nets [eco_slew_nets $slew_target]
 set split_master BUFx8_ASAP7_75t_R
 set split_count 0
 dict for {name net} $slew_nets {
@@ -132,6 +210,7 @@ utl::info FLW 9080 "[llength $unchanged] unchanged nets left as routed in the re
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 foreach net $unchanged { $net setDoNotTouch 0 }
 foreach object $kept { $object setDoNotTouch 0 }
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
 
 # CHANGED CELLS AND NETS
 set added {}
