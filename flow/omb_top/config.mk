@@ -90,8 +90,11 @@ export TOP_SKEW_ROUNDS = 4
 # the slice, which takes no window either.
 export TOP_SKEW_WINDOW = 1000
 # A register further than this many um from its clock driver gets a clock buffer of its own
-# halfway along (cts.tcl, far clock sinks).
-export TOP_FAR_SINK = 60
+# halfway along (cts.tcl, far clock sinks). Slew at the far end grows with the square of the
+# length: 65.8 ps at 88.6 um on run 28's tree, about 47 ps at 75 um. At 60 um, trial run 29 also
+# took u_l2_station.l2_out_data[32] (70.2 um), a port register, which the buffer's delay put
+# 47.6 ps after the mean at global route, against sign-off's 50 ps.
+export TOP_FAR_SINK = 75
 # Extra hold margin in ps for the registers that capture an input, in the repair after the tree.
 export TOP_INPUT_HOLD_MARGIN = 15
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl

@@ -180,8 +180,9 @@ useful_skew $registers $::env(TOP_SKEW_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env
 # stand within 11 um of it, and no leaf of its gated tree stands nearer (65.8 ps at SS on run 28's
 # tree, placement parasitics). A register further than TOP_FAR_SINK um from the cell that drives
 # its clock gets a buffer of its own halfway along, which took that pin to 37.6 ps in a trial on
-# run 28's tree; only that register was over 60 um there. The tree's own buffers are left to the
-# tree builder.
+# run 28's tree. The buffer adds its delay to the register's clock, so the limit (config.mk) takes
+# only registers whose slew would otherwise near the 60 ps limit. The tree's own buffers are left
+# to the tree builder.
 proc far_clock_sinks {limit_um master_name prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
