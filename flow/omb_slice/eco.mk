@@ -21,10 +21,11 @@ ORFS_SLICE_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CU
   WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco NUM_CORES=$(SLICE_ECO_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   VERILOG_FILES='$(abspath $(SLICE_RTL))'
 
+# Contents only, without the files' paths, so that a work folder can move without a new repair.
 HASH_eco = sha256sum $(SLICE_ECO_SOURCE)/6_final.odb $(SLICE_ECO_SOURCE)/6_final.sdc \
   $(SLICE_ECO_SIGNOFF)/parasitics/SS.spef $(SLICE_ECO_SIGNOFF)/parasitics/FF.spef $(SLICE_CONFIG) \
   $(SLICE_ECO_DRC_REPORT) flow/omb_slice/eco.tcl flow/common/eco.tcl flow/common/route_midpoint.tcl flow/omb_slice/eco.mk \
-  flow/omb_slice/regfile_pads.tcl; openroad -version; \
+  flow/omb_slice/regfile_pads.tcl | cut -d' ' -f1; openroad -version; \
   echo $(SLICE_ECO_CORES) $(SLICE_ECO_SLEW_MARGIN) $(SLICE_ECO_MAX_SLEW) $(SLICE_ECO_SETUP_MARGIN)
 
 # Sign-off's extraction serves only if that run read this very database.

@@ -28,7 +28,7 @@ TOP_ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
 $(TOP_ECO_STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_SIGNOFF)/parasitics/SS.spef \
-	  $(TOP_ECO_SIGNOFF)/parasitics/FF.spef $(TOP_ECO_DRC_REPORT) $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco.mk $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/route_midpoint.tcl; openroad -version; \
+	  $(TOP_ECO_SIGNOFF)/parasitics/FF.spef $(TOP_ECO_DRC_REPORT) $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco.mk $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/route_midpoint.tcl | cut -d' ' -f1; openroad -version; \
 	  echo '$(DONT_USE_CELLS) $(TOP_CORES) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_MAX_SLEW) $(TOP_ECO_SETUP_MARGIN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top eco: inputs changed"; fi
 
