@@ -313,11 +313,11 @@ A level's views come from the database that ``make signoff`` signs, and the SPEF
      - default
      - chooses
    * - ``HANDOFF_SLICE_STAGE``
-     - ``final``
-     - ``eco`` takes the slice ECO stage's database and sign-off
+     - ``eco``
+     - ``final`` takes the slice's routed database before its ECO stage, with that database's sign-off
    * - ``TOP_SIGNOFF_STAGE``
-     - ``final``
-     - ``eco`` adds the top ECO stage to ``top-final`` and hands off its database
+     - ``eco``
+     - ``final`` hands off the routed top before its ECO stage
    * - ``HANDOFF_SLICE_RESULTS``, ``HANDOFF_TOP_RESULTS``
      - the stage's results folder
      - the folder of ``6_final.odb``
@@ -338,7 +338,7 @@ The top's default work folder no longer holds a routed database, so the current 
 
 ``make check-handoff`` reads every view back. KLayout reads each LEF and GDS and compares their outlines, OpenROAD reads each abstract with the kit's LEF and compares its pins with the slow model's, and OpenSTA links each netlist with its SPEF, SDC and the level's model of each corner and compares the model's pins with the netlist's ports. A missing file, a file that differs from the manifest, a reader's error or warning other than the kit's own, an unparsed result or a time-out fails the check. ``make selftest-handoff`` truncates a copy of the slice's slow Liberty and breaks the first pin of a copy of its abstract, and must see the check fail on both.
 
-``make top-eco`` applies a bounded repair to a copy of the routed top in a flow variant of its own (``flow/omb_top/eco.tcl``). It needs a routed top with its sign-off and over 20 GB, so it has only been started on run 17, where it read the database and both SPEF files and reached the repair before it was stopped. Its sign-off configuration, signoff/omb_top_eco.toml, is not yet written.
+``make slice-eco`` and ``make top-eco`` apply a bounded repair to a copy of the routed level in a flow variant of its own (``flow/common/eco.tcl`` through each level's ``eco.tcl``), with the extraction of that database's timing run (``make slice-signoff-base``, ``top-signoff-base``) as parasitics, and each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs the result. The repair leaves the clock tree's cells and the nets kept by the level's script as they are, and its detailed route takes the whole level again: slice run 16's took 1 h 18 min at 8 threads and 26.8 GB. The top's stage has not yet run to its end (it was started on run 17 and stopped in its repair).
 
 Known limits of the views
 -------------------------
