@@ -83,8 +83,10 @@ export SLICE_VIEWS
 # after the tree (cts.tcl), against sign-off's 50 ps for port registers on the routed layout.
 export TOP_PORT_WINDOW = 30
 # Rounds of delay buffers for registers that capture failing paths and launch paths with slack to
-# spare (cts.tcl, useful skew).
-export TOP_SKEW_ROUNDS = 4
+# spare (cts.tcl, useful skew). Run 29 ended its four rounds with 57 registers still moving; on
+# its placement, eight rounds ended by themselves after six (347 moves against 303) and gave -40.6
+# against -59.1 ps at global route, with hold at -12.2 against -7.0 ps (estimates).
+export TOP_SKEW_ROUNDS = 8
 # A moved register stays within this many ps after the mean. Run 26 held it to TOP_PORT_WINDOW,
 # since moved registers at chain ends became port registers; the chain ends now never move, as in
 # the slice, which takes no window either.
