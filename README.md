@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Top, routed on the 73.332 um spine (run 26b)](runs/omb_top_routed_26b.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs; neither has SIGNOFF PASS. The slice's ECO stage on run 16 (31322b6) meets setup, hold, slew, clock slew, DRC, LVS and the frozen clock tree in its whole sign-off; one router marker is left, an M4 short at register file 5's edge, so that run ends SIGNOFF FAIL. The top's last route (run 26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps; its run on the current slice views is not yet routed. Every miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**. Both levels have been routed to GDS and have had whole sign-off runs; neither has SIGNOFF PASS. The slice's ECO stage on run 16 (31322b6) meets setup, hold, slew, clock slew, DRC, LVS and the frozen clock tree in its whole sign-off; one router marker is left, an M4 short at register file 5's edge, so that run ends SIGNOFF FAIL. The top's last route (run 26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps; its run on the current slice views (run 30) reached global route and is not routed. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the out
 
 Open, each in signoff/pending with its figure:
 - Slice: the whole sign-off of run 16's ECO stage (31322b6) fails on one router marker, an M4 short of a net that crosses register file column B at file 5's east edge; every other check passes once the rows it closed leave signoff/pending. Its first start (9e92da7) routed with no marker but failed the frozen clock tree and 4 slew pins, which the second start fixed. The cause of the short is the floorplan: logic in the channel between the columns is wired to logic east of column B, and a column has no horizontal layer of the slice's inside the band.
-- Top: a routed run on the slice's final views, with the naming fix, the chain ends kept in place, the south pins clear of the supply straps, the far-sink clock buffer and eight useful-skew rounds (trial 29 on the first ECO start's views: -59.1 ps at global route; its placement with the last two changes: -40.6 ps, estimates), then its ECO stage, whole sign-off and the flat check. Run 30 on the second ECO start's views was started to global route.
+- Top: a routed run on the slice's final views, with the naming fix, the chain ends kept in place, the south pins clear of the supply straps, the far-sink clock buffer and eight useful-skew rounds (trial 29 on the first ECO start's views: -59.1 ps at global route; its placement with the last two changes: -40.6 ps, estimates), then its ECO stage, whole sign-off and the flat check. Run 30 on the third ECO start's views reached global route at -47.6 ps, hold -12.3 ps, port skew 35.8 ps, 27 slew pins on one net and 4 gcells over (estimates, fd8b997); it is not routed.
 - Flat timing, which has not been measured since slice run 11 and top run 17.
 - The two levels' restitch.tcl, and the delay-buffer loop of useful_skew.tcl against flow/common/clock_tap.tcl, still repeat each other; both are in the slice tree stage's inputs, so folding them waits for its next run. The check scripts' preamble, the hand-off read-back's pin comparison and the top tree stage's taps are folded.
 
