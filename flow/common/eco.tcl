@@ -315,6 +315,61 @@ if {[info exists eco_guides_script]} {
   utl::info FLW 9096 "$wires wires removed for a fresh global route."
   source $eco_guides_script
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+  # SLEW ON THE FRESH GUIDES
+  # The repair above read the base route's extraction, but the fresh guides route nets again, and
+  # a net that now goes round a register file is longer than the one the repair judged: the
+  # sign-off of the slice's fifth ECO start read 25 pins over 0.32 ns at SS (0.403 ns worst), on
+  # nets that had met 288 ps on the base extraction (net _033477_ crossing column B inside the
+  # band, and the 16 loads of lane 0's window3[49] QN). Each net over the slew target on the
+  # guides' own estimate is repaired here, every other net and the kept cells and tree left as they
+  # are, and the new cells are legalized and routed into the guides incrementally.
+  estimate_parasitics -global_routing
+  set guide_nets [eco_slew_nets $slew_target]
+  utl::info FLW 9100 "[dict size $guide_nets] nets over [format %.0f $slew_target] ps on the fresh guides: [join [lrange [dict keys $guide_nets] 0 9] {, }]"
+  if {[dict size $guide_nets] > 0} {
+    set guide_masters {}
+    foreach inst [$block getInsts] { dict set guide_masters [$inst getName] [[$inst getMaster] getName] }
+    set held {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $guide_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    foreach object $kept { $object setDoNotTouch 1 }
+    foreach inst $tree_cells { $inst setDoNotTouch 1 }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    foreach net $held { $net setDoNotTouch 0 }
+    foreach object $kept { $object setDoNotTouch 0 }
+    foreach inst $tree_cells { $inst setDoNotTouch 0 }
+    set guide_movable {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $guide_masters $name] || [dict get $guide_masters $name] ne [[$inst getMaster] getName]} {
+        dict set guide_movable $name 1
+      }
+    }
+    utl::info FLW 9101 "[dict size $guide_movable] cells added or resized on the fresh guides."
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $guide_movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    pin_access {*}$access_args
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set left [eco_slew_nets $::env(ECO_MAX_SLEW)]
+    utl::info FLW 9102 "[dict size $left] nets over [format %.0f $::env(ECO_MAX_SLEW)] ps on the guides after the repair: [join [lrange [dict keys $left] 0 9] {, }]"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
 }
 
 # A check of the repair alone (ECO_GLOBAL_ROUTE_ONLY = 1) ends here, ahead of the detailed route
