@@ -321,15 +321,55 @@ if {[info exists eco_guides_script]} {
   # a net that now goes round a register file is longer than the one the repair judged: the
   # sign-off of the slice's fifth ECO start read 25 pins over 0.32 ns at SS (0.403 ns worst), on
   # nets that had met 288 ps on the base extraction (net _033477_ crossing column B inside the
-  # band, and the 16 loads of lane 0's window3[49] QN). Each net over the slew target on the
-  # guides' own estimate is repaired here, every other net and the kept cells and tree left as they
-  # are, and the new cells are legalized and routed into the guides incrementally.
+  # band, the 16 loads of lane 0's window3[49] QN, and hold25146's net to two register files at
+  # 0.325 ns). Each net over the slew target on the guides' own estimate is repaired here, every
+  # other net, the kept cells and the tree left as they are, and the new and resized cells are
+  # legalized and routed into the guides incrementally. A net that is kept, or that has a kept
+  # cell on it, gets no new cell (repair_design stops with RSZ-3006 at a kept load, as on the
+  # sixth start's first try at net22393): its driver, if a buffer or inverter, is upsized instead.
   estimate_parasitics -global_routing
   set guide_nets [eco_slew_nets $slew_target]
-  utl::info FLW 9100 "[dict size $guide_nets] nets over [format %.0f $slew_target] ps on the fresh guides: [join [lrange [dict keys $guide_nets] 0 9] {, }]"
+  utl::info FLW 9100 "[dict size $guide_nets] nets over [format %.0f $slew_target] ps on the fresh guides: [join [dict keys $guide_nets] {, }]"
   if {[dict size $guide_nets] > 0} {
     set guide_masters {}
     foreach inst [$block getInsts] { dict set guide_masters [$inst getName] [[$inst getMaster] getName] }
+    set fixed_cells {}
+    foreach object [concat $kept $tree_cells] {
+      if {[string match *_p_odb__dbInst $object]} { dict set fixed_cells [$object getName] 1 }
+    }
+    set kept_nets {}
+    foreach object $kept {
+      if {[string match *_p_odb__dbNet $object]} { dict set kept_nets [$object getName] 1 }
+    }
+    # Drive sizes of the kit's buffers and inverters, smallest first.
+    set sizes {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
+    set upsizes {}
+    foreach name [dict keys $guide_nets] {
+      set net [dict get $guide_nets $name]
+      set touches_fixed [dict exists $kept_nets $name]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[dict exists $fixed_cells [[$iterm getInst] getName]]} { set touches_fixed 1 }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {!$touches_fixed} continue
+      dict unset guide_nets $name
+      set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+      if {![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
+        utl::warn FLW 9103 "$name: its driver $master is no buffer or inverter; left as it is."
+        continue
+      }
+      set ladder [dict get $sizes $kind]
+      set strength [string trimright $size f]
+      set upsized ""
+      foreach candidate $ladder {
+        if {[string trimright $candidate f] >= 2 * $strength} { set upsized $candidate; break }
+      }
+      if {$upsized eq ""} { set upsized [lindex $ladder end] }
+      set new_master ${kind}x${upsized}_ASAP7_75t_$vt
+      if {$new_master eq $master} continue
+      dict set upsizes [$driver getName] [list $name $master $new_master]
+    }
     set held {}
     foreach net [$block getNets] {
       if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $guide_nets [$net getName]]} {
@@ -339,10 +379,20 @@ if {[info exists eco_guides_script]} {
     }
     foreach object $kept { $object setDoNotTouch 1 }
     foreach inst $tree_cells { $inst setDoNotTouch 1 }
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    if {[dict size $guide_nets] > 0} {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    }
     foreach net $held { $net setDoNotTouch 0 }
     foreach object $kept { $object setDoNotTouch 0 }
     foreach inst $tree_cells { $inst setDoNotTouch 0 }
+    # repair_design keeps the global route of what it changes; the upsizing and the legalization
+    # below are followed by the incremental route.
+    global_route -start_incremental
+    dict for {driver change} $upsizes {
+      lassign $change name master new_master
+      replace_cell $driver $new_master
+      utl::info FLW 9104 "$name: driver $driver upsized from $master to $new_master."
+    }
     set guide_movable {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -351,7 +401,6 @@ if {[info exists eco_guides_script]} {
       }
     }
     utl::info FLW 9101 "[dict size $guide_movable] cells added or resized on the fresh guides."
-    global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $guide_movable [$inst getName]]} {
