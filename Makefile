@@ -98,28 +98,32 @@ slice-early: $(SLICE_STAMPS)/place.done
 
 # SLICE SIGN-OFF
 # The routed database is timed first (stage = base, timing groups only): that run's extraction is
-# the ECO stage's input, and its verdict is not the slice's. The hand-off database is the ECO
-# stage's, which the same configuration signs in full.
+# the ECO stage's input, and its verdict is not the slice's. The ECO stage's database is timed in
+# the same way for the hold trim (slice-signoff-eco, flow/omb_slice/trim.mk). The hand-off database
+# is the trim's, which the same configuration signs in full.
 slice-signoff-base: $(SLICE_STAMPS)/final.done
 	signoff run signoff/omb_slice.toml -D stage=base --only timing -j $(NUM_CORES) --out build/signoff/omb_slice
 
-slice-signoff: $(SLICE_STAMPS)/eco.done
-	signoff run signoff/omb_slice.toml -j $(NUM_CORES) --out build/signoff/omb_slice_eco
+slice-signoff: $(SLICE_STAMPS)/trim.done
+	signoff run signoff/omb_slice.toml -j $(NUM_CORES) --out build/signoff/omb_slice_trim
 
 # SLICE VIEWS AND PICTURE
 # Abstract and Liberty for the top, and the layout picture, from the database of the stage named by
-# SLICE_VIEWS_FROM (place, cts, final or eco, the ECO stage's) as it stands. Each corner is written in a session of its own.
+# SLICE_VIEWS_FROM (place, cts, final, eco for the ECO stage's or trim for the hold trim's) as it
+# stands. Each corner is written in a session of its own.
 SLICE_VIEWS_FROM ?= place
 SLICE_VIEW_STEM_place := 3_place
 SLICE_VIEW_STEM_cts := 4_cts
 SLICE_VIEW_STEM_final := 6_final
 SLICE_VIEW_STEM_eco := 6_final
-SLICE_VIEW_VARIANT := $(if $(filter eco,$(SLICE_VIEWS_FROM)),eco,base)
+SLICE_VIEW_STEM_trim := 6_final
+SLICE_VIEW_VARIANT := $(if $(filter eco trim,$(SLICE_VIEWS_FROM)),$(SLICE_VIEWS_FROM),base)
 SLICE_VIEW_RESULTS := $(SLICE_WORK)/results/asap7/omb_slice/$(SLICE_VIEW_VARIANT)
 SLICE_PICTURE_place := placed
 SLICE_PICTURE_cts := tree
 SLICE_PICTURE_final := routed
 SLICE_PICTURE_eco := eco
+SLICE_PICTURE_trim := trim
 
 slice-picture: $(SLICE_VIEW_RESULTS)/$(SLICE_VIEW_STEM_$(SLICE_VIEWS_FROM)).odb
 	PICTURE_ODB=$< PICTURE_BOXES=$(SLICE_WORK)/$(SLICE_PICTURE_$(SLICE_VIEWS_FROM)).boxes \
@@ -136,6 +140,7 @@ slice-views: $(SLICE_VIEW_RESULTS)/$(SLICE_VIEW_STEM_$(SLICE_VIEWS_FROM)).odb
 	done
 
 include flow/omb_slice/eco.mk
+include flow/omb_slice/trim.mk
 include flow/omb_top/omb_top.mk
 include ci.mk
 include checks.mk
@@ -154,7 +159,9 @@ signoff:
 	$(MAKE) slice-final
 	-$(MAKE) slice-signoff-base
 	$(MAKE) slice-eco
-	$(MAKE) slice-views SLICE_VIEWS_FROM=eco
+	-$(MAKE) slice-signoff-eco
+	$(MAKE) slice-trim
+	$(MAKE) slice-views SLICE_VIEWS_FROM=trim
 	$(MAKE) top-views
 	$(MAKE) top-final
 	-$(MAKE) top-signoff-base

@@ -2,18 +2,18 @@ name,figure,value
 omb_slice,bench_cycles,104088
 omb_slice,bench_peak_mtri_per_cycle,7.92
 omb_slice,bench_sustained_mtri_per_cycle,5.361
-omb_slice,cell_area_um2,10250.1
+omb_slice,cell_area_um2,10251.3
 omb_slice,core_area_um2,21864.4
 omb_slice,die_area_um2,22111.2
 omb_slice,excepted_endpoints,0
 omb_slice,exceptions,4
-omb_slice,hold_slack_ns,0.000827
+omb_slice,hold_slack_ns,0.004165
 omb_slice,period_ns,1
-omb_slice,power_mw,92.7219
-omb_slice,setup_slack_ns,0.011798
+omb_slice,power_mw,92.7212
+omb_slice,setup_slack_ns,0.011806
 omb_slice,synth_cells,69257
 omb_slice,timed_endpoints,30604
-omb_slice,wire_length_um,471477
+omb_slice,wire_length_um,471140
 omb_top,bench_cycles,104088
 omb_top,bench_peak_mtri_per_cycle,7.92
 omb_top,bench_sustained_mtri_per_cycle,5.361

@@ -3,6 +3,8 @@ slice_results=build/flow/omb_slice/results/asap7/omb_slice/base
 top_results=build/flow_top/results/asap7/omb_top/base
 # The ECO stage's routed database, which is the one signed, comes first where it exists.
 slice_eco=build/flow/omb_slice/results/asap7/omb_slice/eco
+# The slice's hold trim, on the ECO stage's database, is the one signed where it exists.
+slice_trim=build/flow/omb_slice/results/asap7/omb_slice/trim
 top_eco=build/flow_top/results/asap7/omb_top/eco
 
 fail() {

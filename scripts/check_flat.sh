@@ -54,6 +54,7 @@ for level in slice top; do
   eco=$slice_eco
   [ $level = top ] && eco=$top_eco
   [ -f "$eco/6_final.v" ] && [ -f "$eco/6_final.spef" ] && results=$eco
+  [ $level = slice ] && [ -f "$slice_trim/6_final.v" ] && [ -f "$slice_trim/6_final.spef" ] && results=$slice_trim
   netlist_var=${level^^}_NETLIST
   spef_var=${level^^}_SPEF
   if [ -n "${!netlist_var:-}" ]; then

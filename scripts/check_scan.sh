@@ -15,7 +15,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # SLICE CHAINS
-slice_odb=${SLICE_ODB:-$(latest $slice_eco/6_final.odb $slice_results/6_final.odb $slice_results/5_route.odb $slice_results/4_cts.odb $slice_results/3_place.odb)}
+slice_odb=${SLICE_ODB:-$(latest $slice_trim/6_final.odb $slice_eco/6_final.odb $slice_results/6_final.odb $slice_results/5_route.odb $slice_results/4_cts.odb $slice_results/3_place.odb)}
 [ -n "$slice_odb" ] && [ -f "$slice_odb" ] || fail "no placed slice database under $slice_results"
 echo "slice database $slice_odb"
 ODB=$slice_odb NETLIST=$out/omb_slice.v CHAINS=$out/omb_slice.chains \

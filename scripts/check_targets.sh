@@ -5,6 +5,8 @@ slice_results=build/flow/omb_slice/results/asap7/omb_slice/base
 top_results=build/flow_top/results/asap7/omb_top/base
 # The ECO stage's routed database, which is the one signed, comes first where it exists.
 slice_eco=build/flow/omb_slice/results/asap7/omb_slice/eco
+# The slice's hold trim, on the ECO stage's database, is the one signed where it exists.
+slice_trim=build/flow/omb_slice/results/asap7/omb_slice/trim
 top_eco=build/flow_top/results/asap7/omb_top/eco
 status=0
 
@@ -30,7 +32,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # SLICE
-slice_odb=${SLICE_ODB:-$(latest $slice_eco/6_final.odb $slice_results/6_final.odb $slice_results/5_route.odb $slice_results/4_cts.odb $slice_results/3_place.odb)}
+slice_odb=${SLICE_ODB:-$(latest $slice_trim/6_final.odb $slice_eco/6_final.odb $slice_results/6_final.odb $slice_results/5_route.odb $slice_results/4_cts.odb $slice_results/3_place.odb)}
 if [ -z "$slice_odb" ]; then
   echo "TARGETS CHECK FAIL: no placed slice database under $slice_results"
   exit 1

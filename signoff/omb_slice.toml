@@ -2,10 +2,12 @@ include = "signoff/omb_slice.limits.toml"
 design = "designs/omb_slice.json"
 patience = 3
 
-# The hand-off database is the ECO stage's (stage = eco). The routed database before it is signed
-# with -D stage=base, since that run's extraction is the ECO stage's input (make slice-signoff-base).
+# The hand-off database is the hold trim's (stage = trim) on the ECO stage's database. The routed
+# database and the ECO stage's are timed with -D stage=base and -D stage=eco, since those runs'
+# extractions are the inputs of the ECO stage and of the trim (make slice-signoff-base,
+# slice-signoff-eco).
 [vars]
-stage = "eco"
+stage = "trim"
 results = "build/flow/omb_slice/results/asap7/omb_slice"
 
 [files]

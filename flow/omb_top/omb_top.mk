@@ -15,8 +15,8 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The top reads its own copy of the slice views, taken by top-views, so that a slice run under way
 # changes nothing here until the copy is taken again.
-# The slice that is signed: its ECO stage's database and views.
-SLICE_SOURCE ?= $(SLICE_ECO_RESULTS)
+# The slice that is signed: its hold trim's database and views.
+SLICE_SOURCE ?= $(SLICE_TRIM_RESULTS)
 SLICE_VIEWS ?= $(TOP_WORK)/slice_views
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' SLICE_VIEWS=$(SLICE_VIEWS)
