@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Each level's views come from the database that `make signoff` signs and from that sign-off run's
-# extraction of it, and from nothing else. The slice's database is the ECO stage's when
-# HANDOFF_SLICE_STAGE is eco, and so is the top's with HANDOFF_TOP_STAGE (which follows
+# extraction of it, and from nothing else. The slice's database is the hold trim's when
+# HANDOFF_SLICE_STAGE is trim, and the top's is its ECO stage's with HANDOFF_TOP_STAGE (which follows
 # TOP_SIGNOFF_STAGE in flow/omb_top/eco.mk). A run named here must stand in runs/runs.csv, which
 # gives the manifest its commit.
 HANDOFF := build/handoff
@@ -18,7 +18,7 @@ HANDOFF_SLICE_SIGNOFF_final := build/signoff/omb_slice
 HANDOFF_SLICE_SIGNOFF_eco := build/signoff/omb_slice_eco
 HANDOFF_SLICE_SIGNOFF_trim := build/signoff/omb_slice_trim
 HANDOFF_SLICE_SIGNOFF ?= $(HANDOFF_SLICE_SIGNOFF_$(HANDOFF_SLICE_STAGE))
-HANDOFF_SLICE_RUN ?= slice-eco-14
+HANDOFF_SLICE_RUN ?= slice-trim-16
 
 HANDOFF_TOP_STAGE ?= $(TOP_SIGNOFF_STAGE)
 HANDOFF_TOP_RESULTS_final := $(TOP_RESULTS)
