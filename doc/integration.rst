@@ -3,7 +3,7 @@ VAXJO-OMB integration notes
 
 The builder is delivered to the cluster as one hard block, ``omb_top``, of 367.308 x 285.12 um in ASAP7. It holds the spine and four hardened copies of ``omb_slice``, runs its core at 1.0 GHz on ``clk`` and its register port at 200 MHz on ``reg_clk``, and routes its signals up to M7 with its supply mesh on M8 and M9.
 
-Every figure below names the run it comes from. The views were built from slice run 11 (``slice-final-11``) and top run 17 (``top-final-17``). Both runs ended their whole sign-off with misses, which stand in signoff/pending, so the block is not signed off and the views carry those misses. Runs 18 and 19 of the top change the mesh, the slice clock taps and the spine's placement, and are not yet routed. Figures that rest on a timing model or on the register file's typical-only view are estimates, and are marked so.
+Every figure below names the run it comes from. The slice that the top now reads is signed: the hold trim on the sixth start of slice run 16's ECO stage (``slice-trim-16``, 66355a3) gives SIGNOFF PASS in both modes, and its views put the slice registers' mean clock insertion at 246.8 ps at SS. The top has no routed run on those views yet, so the hand-off views and most figures below still come from slice run 11 (``slice-final-11``) and top run 17 (``top-final-17``). Both runs ended their whole sign-off with misses, which stand in signoff/pending, so the block is not signed off and the views carry those misses. Runs 18 and 19 of the top change the mesh, the slice clock taps and the spine's placement, and are not yet routed. Figures that rest on a timing model or on the register file's typical-only view are estimates, and are marked so.
 
 Placement and orientation
 -------------------------
