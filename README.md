@@ -49,10 +49,10 @@ The RTL was frozen at slice 89e9c16 and top 4e6642b. Since then the spine's cloc
 
 Each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs its hand-off database: the slice's hold trim on its ECO stage, and the top's ECO stage. `make signoff` builds the routed database, times it for the ECO stage's parasitics, runs the ECO stage (and at the slice, the ECO stage's timing run and the hold trim) and signs the result.
 
-Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the outline, spine width, grid and bump derivations), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the full-size RTL, the testbench with coverage and mutants at both levels, constraints for both modes, both levels routed to GDS with a whole sign-off run on record, the slice's ECO stage through routing and sign-off on run 14, the hand-off views with their read-back test, and the own checks with their damaged-input tests.
+Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the outline, spine width, grid and bump derivations), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the full-size RTL, the testbench with coverage and mutants at both levels, constraints for both modes, both levels routed to GDS with a whole sign-off run on record, the slice signed off (SIGNOFF PASS on the hold trim of run 16's ECO stage, 66355a3), the hand-off views with their read-back test, and the own checks with their damaged-input tests.
 
 Open, each in signoff/pending with its figure:
-- Slice: closed. The ECO stage's detailed route takes the whole slice again because the incremental global route drops every wire (a probe, runs/omb_slice_route.rst); the base flow still places 37 tie cells in the channel that only the ECO stage moves; the floorplan's channel between the register-file columns is wired across column B.
+- Slice: nothing in signoff/pending. Left as weaknesses: the ECO stage's detailed route takes the whole slice again because the incremental global route drops every wire (a probe, runs/omb_slice_route.rst); the base flow still places 37 tie cells in the channel that only the ECO stage moves; the floorplan's channel between the register-file columns is wired across column B.
 - Top: run 31 on the signed slice's views (the hold trim's, the same bytes as the sixth ECO start's) reached global route at -49.2 ps, TNS -0.43 ns, hold -7.1 ps, port skew 33.7 ps with none of 834 port registers over, 29 slew pins and 4 gcells over on M7 (estimates, 480dd02); its detailed route (12 threads) was started, then its ECO stage, whole sign-off, the flat check and the levels item follow. Run 30 on the third ECO start's views read -47.6 ps there.
 - Flat timing, which has not been measured since slice run 11 and top run 17.
 - The two levels' restitch.tcl, and the delay-buffer loop of useful_skew.tcl against flow/common/clock_tap.tcl, still repeat each other; both are in the slice tree stage's inputs, so folding them waits for its next run. The check scripts' preamble, the hand-off read-back's pin comparison and the top tree stage's taps are folded.
