@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Top, routed on the 73.332 um spine (run 26b)](runs/omb_top_routed_26b.png)
 
-The design is **not signed off**: the slice is, the top is not. The slice's hold trim on the sixth start of its run-16 ECO stage (66355a3) gives **SIGNOFF PASS** in its whole sign-off (`signoff run signoff/omb_slice.toml --record`, both modes). The top's run 31, on exactly those slice views, reached global route (-49.2 ps, 4 gcells over, estimates) and its detailed route was under way when this README was written; its last routed run (26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps. Every miss stands in signoff/pending with its figure and cause.
+The design is **not signed off**: the slice is, the top is not. The slice's hold trim on the sixth start of its run-16 ECO stage (66355a3) gives **SIGNOFF PASS** in its whole sign-off (`signoff run signoff/omb_slice.toml --record`, both modes). The top's run 31, on exactly those slice views, reached global route (-49.2 ps, 4 gcells over, estimates) and routed with no marker left (2 h 05 min), with no sign-off run yet; its last routed run (26b, on slice run 14's views) is clean in routing and LVS at -7.8 ps. Every miss stands in signoff/pending with its figure and cause.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Closed: the specification and plan (doc/interface.rst, doc/plan.rst with the out
 
 Open, each in signoff/pending with its figure:
 - Slice: nothing in signoff/pending. Left as weaknesses: the ECO stage's detailed route takes the whole slice again because the incremental global route drops every wire (a probe, runs/omb_slice_route.rst); the base flow still places 37 tie cells in the channel that only the ECO stage moves; the floorplan's channel between the register-file columns is wired across column B.
-- Top: run 31 on the signed slice's views (the hold trim's, the same bytes as the sixth ECO start's) reached global route at -49.2 ps, TNS -0.43 ns, hold -7.1 ps, port skew 33.7 ps with none of 834 port registers over, 29 slew pins and 4 gcells over on M7 (estimates, 480dd02); its detailed route (12 threads) was started, then its ECO stage, whole sign-off, the flat check and the levels item follow. Run 30 on the third ECO start's views read -47.6 ps there.
+- Top: run 31 on the signed slice's views (the hold trim's, the same bytes as the sixth ECO start's) reached global route at -49.2 ps, TNS -0.43 ns, hold -7.1 ps, port skew 33.7 ps with none of 834 port registers over, 29 slew pins and 4 gcells over on M7 (estimates, 480dd02); its detailed route ended with 0 markers in 2 h 05 min (12 threads, 27.1 GB peak); its final stage, timing run, ECO stage, whole sign-off, the flat check and the levels item follow. Run 30 on the third ECO start's views read -47.6 ps there.
 - Flat timing, which has not been measured since slice run 11 and top run 17.
 - The two levels' restitch.tcl, and the delay-buffer loop of useful_skew.tcl against flow/common/clock_tap.tcl, still repeat each other; both are in the slice tree stage's inputs, so folding them waits for its next run. The check scripts' preamble, the hand-off read-back's pin comparison and the top tree stage's taps are folded.
 
