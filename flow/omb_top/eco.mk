@@ -21,6 +21,8 @@ TOP_ECO_SLEW_MARGIN ?= 10
 # repaired nets' missing parasitics (slice run 14's ECO stage: -15.5 ps estimated, -42.8 ps signed).
 TOP_ECO_MAX_SLEW ?= 320
 TOP_ECO_SETUP_MARGIN ?= 30
+# Hold slack in ps that the repair aims at (eco.tcl).
+TOP_ECO_HOLD_MARGIN ?= 5
 
 TOP_ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_WORK) \
   FLOW_VARIANT=eco NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' SLICE_VIEWS=$(SLICE_VIEWS)
@@ -29,7 +31,7 @@ $(TOP_ECO_STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_SIGNOFF)/parasitics/SS.spef \
 	  $(TOP_ECO_SIGNOFF)/parasitics/FF.spef $(TOP_ECO_DRC_REPORT) $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco.mk $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/route_midpoint.tcl | cut -d' ' -f1; openroad -version; \
-	  echo '$(DONT_USE_CELLS) $(TOP_CORES) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_MAX_SLEW) $(TOP_ECO_SETUP_MARGIN)'; } > $@.new
+	  echo '$(DONT_USE_CELLS) $(TOP_CORES) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_MAX_SLEW) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top eco: inputs changed"; fi
 
 # Sign-off's extraction serves only if that run read this very database.
@@ -43,7 +45,7 @@ $(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/eco.sha
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_PARASITICS=$(abspath $(TOP_ECO_SIGNOFF))/parasitics ECO_DRC_REPORT=$(TOP_ECO_DRC_REPORT) \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	  ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	  ECO_MAX_SLEW=$(TOP_ECO_MAX_SLEW) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	$(TOP_ORFS_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $< $@
 
