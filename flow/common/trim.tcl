@@ -48,21 +48,22 @@ proc worst_setup {inst} {
   return $worst
 }
 
+# Endpoints under the margin, by name: a path object is stale once the timer updates after a swap.
 proc hold_misses {margin} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
-  return $paths
+  return [lmap path $paths { get_full_name [get_property $path endpoint] }]
 }
 
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 set swaps 0
 for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
-  set paths [hold_misses $hold_margin]
-  if {[llength $paths] == 0} break
-  utl::info FLW 9110 "round $round: [llength $paths] endpoints under $hold_margin ps of hold slack."
+  set endpoints [hold_misses $hold_margin]
+  if {[llength $endpoints] == 0} break
+  utl::info FLW 9110 "round $round: [llength $endpoints] endpoints under $hold_margin ps of hold slack."
   set changed 0
-  foreach path $paths {
-    set endpoint [get_full_name [get_property $path endpoint]]
+  foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0]
     set slack [get_property $path slack]
     # The path's logic cells from the endpoint back, the launching register left out.
     set cells {}

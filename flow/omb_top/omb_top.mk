@@ -122,3 +122,4 @@ top-picture: $(TOP_STAMPS)/place.done
 	klayout -zz -rd boxes=$(TOP_WORK)/placed.boxes -rd picture=$(TOP_WORK)/omb_top_placed.png \
 	  -rd width=1100 -rd height=800 -r flow/common/picture.py
 include $(TOP_FLOW_DIR)/eco.mk
+include $(TOP_FLOW_DIR)/trim.mk
