@@ -189,6 +189,8 @@ set early_port ""
 set ports 0
 set late_misses {}
 set early_misses {}
+set group_late {}
+set group_early {}
 foreach slice $slices {
   foreach pin [get_pins $slice/*] {
     if {[get_property $pin name] eq "clk"} {
@@ -226,6 +228,14 @@ foreach slice $slices {
         set used_late [expr {$period + $latency - ($late + $slack_late)}]
         set used_early [expr {$latency - ($early - $slack_early)}]
       }
+      # The worst use of each port group (the port's name without slice and index), for the log.
+      regsub {\[[0-9]+\]$} [get_property $pin name] {} group
+      if {![dict exists $group_late $group] || $used_late > [lindex [dict get $group_late $group] 0]} {
+        dict set group_late $group [list $used_late [get_full_name $pin]]
+      }
+      if {![dict exists $group_early $group] || $used_early < [lindex [dict get $group_early $group] 0]} {
+        dict set group_early $group [list $used_early [get_full_name $pin]]
+      }
       if {$used_late > $budget} {
         dict set late_misses [get_full_name $pin] 1
       }
@@ -245,6 +255,14 @@ foreach slice $slices {
 }
 if {$late_port eq ""} {
   fail "no timed path through a slice port"
+}
+# The ports over each budget, for the log.
+puts "ports over the late budget: [join [lsort -dictionary [dict keys $late_misses]] { }]"
+puts "ports under the early budget: [join [lsort -dictionary [dict keys $early_misses]] { }]"
+foreach group [lsort [dict keys $group_late]] {
+  lassign [dict get $group_late $group] late late_at
+  lassign [dict get $group_early $group] early early_at
+  puts [format "port group %-16s most outside %8.1f ps at %-36s least %8.1f ps at %s" $group $late $late_at $early $early_at]
 }
 if {$corner eq "slow"} {
   finding [expr {$outside_late <= $budget ? "pass" : "FAIL"}] budget_${mode}_late \

@@ -116,10 +116,16 @@ top-bumps: $(TOP_STAMPS)/floorplan.done
 	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit flow/omb_top/bumps.tcl
 
 # PICTURES
-top-picture: $(TOP_STAMPS)/place.done
-	PICTURE_ODB=$(TOP_PLACED) PICTURE_BOXES=$(TOP_WORK)/placed.boxes \
+# The placed database, or with TOP_PICTURE_STAGE = eco the ECO stage's routed one.
+TOP_PICTURE_STAGE ?= place
+TOP_PICTURE_ODB_place = $(TOP_PLACED)
+TOP_PICTURE_ODB_eco = $(TOP_ECO_RESULTS)/6_final.odb
+TOP_PICTURE_DONE_place = $(TOP_STAMPS)/place.done
+TOP_PICTURE_DONE_eco = $(TOP_STAMPS)/eco.done
+top-picture: $(TOP_PICTURE_DONE_$(TOP_PICTURE_STAGE))
+	PICTURE_ODB=$(TOP_PICTURE_ODB_$(TOP_PICTURE_STAGE)) PICTURE_BOXES=$(TOP_WORK)/$(TOP_PICTURE_STAGE).boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
-	klayout -zz -rd boxes=$(TOP_WORK)/placed.boxes -rd picture=$(TOP_WORK)/omb_top_placed.png \
+	klayout -zz -rd boxes=$(TOP_WORK)/$(TOP_PICTURE_STAGE).boxes -rd picture=$(TOP_WORK)/omb_top_$(TOP_PICTURE_STAGE).png \
 	  -rd width=1100 -rd height=800 -r flow/common/picture.py
 include $(TOP_FLOW_DIR)/eco.mk
 include $(TOP_FLOW_DIR)/trim.mk
