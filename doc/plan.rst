@@ -391,7 +391,7 @@ The cells fill about 36% of the area outside the slices at the new width, paddin
 Top power grid
 --------------
 
-The top carries the four slices' current and the spine's. The sign-off counts each slice at its own run's power, 90.26 mW, and the spine drew 5.25 mW in run 17's workload (366.29 mW in all, 361.03 mW of it in the slices). That is 366.3 mW, or 523 mA on each rail at 0.7 V. The top's share of the drop is 2.2%, 15.4 mV.
+The top carries the four slices' current and the spine's. The sign-off counts each slice at its own run's power, 90.26 mW, and the spine drew 5.25 mW in run 17's workload (366.29 mW in all, 361.03 mW of it in the slices). That is 366.3 mW, or 523 mA on each rail at 0.7 V. The top's share of the drop is 2.2%, 15.4 mV. The sign-off of top run 31's ECO stage counts 378.6 mW (the signed slice at 92.72 mW each, the spine 7.7 mW), or 541 mA a rail.
 
 The sign-off analysis feeds a hardened block through its supply pins. It sets the slice's power on the instance and draws the current at the middle of each of the slice's pin shapes: for each net, 22 M6 straps 159.408 um long and the short stub that ends each of them at the slice's outer edge. All shapes of a net meet in one terminal, whose voltage is reported as the slice's. No current is drawn along the straps' length, so it runs from the top's M6 to M7 vias along the M6 pin to its middle, at 1.32 ohm a micron (0.288 um wide). In run 17 the VDD via nearest the middle stood 1.34 um from it and carried 9.1 mA along that piece of M6, about 16 mV.
 
@@ -448,4 +448,4 @@ We estimated the drop with OpenROAD's analyze_power_grid under the sign-off's mo
 
 M7 every 5.4 um over the slices took VDD from 2.36% to 2.28% and would take half the M7 over the slices from the L2 bus's escapes, so it was left out. On top-place-21 (spine 73.332 um, 70 VDD and 63 VSS bumps) the estimate gave 2.18% on VDD and 2.21% on VSS with both bump grids counted from the die's corner, which put the first row of ground bumps 40 um above the lower slices' foot. With the two grids centred on the die together it gives 2.17% on VDD and 2.08% on VSS (15.2 and 14.6 mV, both at slice terminals), inside the top's share.
 
-The sign-off command's power and ir checks, run alone on a copy of top run 26b's final database (the 610 nets named after their drivers renamed, since the netlist could not be read otherwise), gave 368.2 mW, VDD within the 2.2% (worst 12.8 mV at a slice terminal, 1.8%) and VSS at 3.81% (26.7 mV). The worst VSS nodes lie on the core's first rail at the spine's foot, not at the slices: pdngen had cut all but one of the spine's M5 VSS straps back where they met the 423 south pins, 0.64 um above the die edge, so that rail had one via over the spine's width against 13 on every other rail. The estimate above spreads the spine's power by area and missed it. The pins now keep 0.12 um clear of the strap columns, which is what pdngen needs (0.096 um still cut a strap in a trial of the two scripts on run 27's floorplan, and the rail then had 13 vias). The drop of a routed run with this change is not yet measured.
+The sign-off command's power and ir checks, run alone on a copy of top run 26b's final database (the 610 nets named after their drivers renamed, since the netlist could not be read otherwise), gave 368.2 mW, VDD within the 2.2% (worst 12.8 mV at a slice terminal, 1.8%) and VSS at 3.81% (26.7 mV). The worst VSS nodes lie on the core's first rail at the spine's foot, not at the slices: pdngen had cut all but one of the spine's M5 VSS straps back where they met the 423 south pins, 0.64 um above the die edge, so that rail had one via over the spine's width against 13 on every other rail. The estimate above spreads the spine's power by area and missed it. The pins now keep 0.12 um clear of the strap columns, which is what pdngen needs (0.096 um still cut a strap in a trial of the two scripts on run 27's floorplan, and the rail then had 13 vias). The sign-off of top run 31's ECO stage, the first routed run with this change, measured 1.88% on VDD (13.1 mV) and 1.88% on VSS (13.2 mV) at 378.6 mW, inside the top's 2.2%.

@@ -21,32 +21,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set hold_margin $::env(TRIM_HOLD_MARGIN)
 set setup_floor $::env(TRIM_SETUP_MARGIN)
-set slower {SL L L R}
-
-# The clock tree's cells and the registers stay as they are: sign-off keeps the tree frozen.
-proc trim_candidate {inst} {
-  set master [[$inst getMaster] getName]
-  if {[$inst isDoNotTouch] || [string match {*DFF*} $master] || [string match {SDF*} $master]
-      || [string match {ICG*} $master] || [[$inst getMaster] isBlock]} { return "" }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
-  }
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} { return "" }
-  return ${stem}[dict get $::slower $vt]
-}
-
-proc worst_setup {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # Endpoints under the margin, by name: a path object is stale once the timer updates after a swap.
 proc hold_misses {margin} {
@@ -75,11 +50,11 @@ for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
       lappend cells $inst
     }
     foreach inst $cells {
-      set target [trim_candidate $inst]
+      set target [vt_swap_target $inst $vt_slower]
       if {$target eq ""} continue
       set master [[$inst getMaster] getName]
       replace_cell [$inst getName] $target
-      set setup [worst_setup $inst]
+      set setup [vt_output_slack $inst slack_max]
       set after [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] slack]
       if {$setup < $setup_floor || $after <= $slack} {
         replace_cell [$inst getName] $master

@@ -18,7 +18,7 @@ ORFS_SLICE_TRIM = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(C
 
 HASH_trim = cat $(SLICE_STAMPS)/eco.sha; sha256sum $(SLICE_ECO_RESULTS)/6_final.odb \
   $(SLICE_TRIM_SIGNOFF)/parasitics/SS.spef $(SLICE_TRIM_SIGNOFF)/parasitics/FF.spef \
-  constraints/omb_slice_func.sdc flow/common/trim.tcl flow/omb_slice/trim.mk | cut -d' ' -f1; \
+  constraints/omb_slice_func.sdc flow/common/trim.tcl flow/common/vt_swap.tcl flow/omb_slice/trim.mk | cut -d' ' -f1; \
   echo $(SLICE_TRIM_CORES) $(SLICE_TRIM_HOLD_MARGIN) $(SLICE_TRIM_SETUP_MARGIN) $(SLICE_TRIM_ROUNDS)
 
 # The ECO stage's database, timed by sign-off for the trim (timing groups only).

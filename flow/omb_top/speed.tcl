@@ -18,7 +18,6 @@ set block [ord::get_db_block]
 set setup_margin $::env(TRIM_SETUP_TARGET)
 set hold_floor $::env(TRIM_HOLD_FLOOR)
 set slew_limit $::env(TRIM_MAX_SLEW)
-set faster {R L L SL}
 
 # SLVT SHARE
 # The specification allows SLVT on at most 35% of the cells; the trim stops short of TRIM_SLVT_SHARE.
@@ -36,32 +35,7 @@ proc slvt_share {} {
 }
 set share_cap $::env(TRIM_SLVT_SHARE)
 
-# The clock tree's cells, the registers and the macros stay as they are: sign-off keeps the tree
-# frozen, and a register's threshold voltage moves its clock-to-output at every port path.
-proc speed_candidate {inst} {
-  set master [[$inst getMaster] getName]
-  if {[$inst isDoNotTouch] || [string match {*DFF*} $master] || [string match {SDF*} $master]
-      || [string match {ICG*} $master] || [string match {DLL*} $master] || [[$inst getMaster] isBlock]} { return "" }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
-  }
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { return "" }
-  return ${stem}[dict get $::faster $vt]
-}
-
-# The least hold slack at the cell's pins: a faster cell shortens the short paths through it too.
-proc worst_hold {inst} {
-  set worst 1e30
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
+source [file join [file dirname [info script]] ../common/vt_swap.tcl]
 
 # An endpoint by name: a register pin or an output port.
 proc endpoint_object {name} {
@@ -110,12 +84,12 @@ for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
     }
     foreach stage [lsort -real -decreasing -index 1 $stages] {
       set inst [lindex $stage 0]
-      set target [speed_candidate $inst]
+      set target [vt_swap_target $inst $vt_faster]
       if {$target eq ""} continue
       set master [[$inst getMaster] getName]
       replace_cell [$inst getName] $target
       set after [endpoint_setup $endpoint]
-      set hold [worst_hold $inst]
+      set hold [vt_output_slack $inst slack_min]
       if {$after <= $slack || $hold < $hold_floor} {
         replace_cell [$inst getName] $master
         continue
@@ -158,14 +132,14 @@ dict for {name slew} [slew_violators $slew_limit] {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
   if {$driver eq ""} continue
   for {set step 0} {$step < 2} {incr step} {
-    set target [speed_candidate $driver]
+    set target [vt_swap_target $driver $vt_faster]
     if {$target eq ""} break
     set master [[$driver getMaster] getName]
     set before [dict get [slew_violators $slew_limit] $name]
     replace_cell [$driver getName] $target
     set now [slew_violators $slew_limit]
     set after [expr {[dict exists $now $name] ? [dict get $now $name] : 0}]
-    if {$after >= $before || [worst_hold $driver] < $hold_floor} {
+    if {$after >= $before || [vt_output_slack $driver slack_min] < $hold_floor} {
       replace_cell [$driver getName] $master
       break
     }

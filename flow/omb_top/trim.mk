@@ -26,7 +26,7 @@ $(TOP_ECO_STAMPS)/trim.sha: FORCE
 	@mkdir -p $(@D)
 	@{ cat $(TOP_ECO_STAMPS)/eco.sha; sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TRIM_SIGNOFF)/parasitics/SS.spef \
 	  $(TOP_TRIM_SIGNOFF)/parasitics/FF.spef constraints/omb_top_func.sdc $(TOP_FLOW_DIR)/speed.tcl \
-	  $(CURDIR)/flow/common/trim.tcl $(TOP_FLOW_DIR)/trim.mk | cut -d' ' -f1; \
+	  $(CURDIR)/flow/common/trim.tcl $(CURDIR)/flow/common/vt_swap.tcl $(TOP_FLOW_DIR)/trim.mk | cut -d' ' -f1; \
 	  echo $(TOP_CORES) $(TOP_TRIM_SETUP_TARGET) $(TOP_TRIM_HOLD_FLOOR) $(TOP_TRIM_MAX_SLEW) $(TOP_TRIM_SLVT_SHARE) \
 	  $(TOP_TRIM_HOLD_MARGIN) $(TOP_TRIM_SETUP_MARGIN) $(TOP_TRIM_ROUNDS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top trim: inputs changed"; fi
