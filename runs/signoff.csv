@@ -17,15 +17,16 @@ omb_slice,wire_length_um,471140
 omb_top,bench_cycles,104088
 omb_top,bench_peak_mtri_per_cycle,7.92
 omb_top,bench_sustained_mtri_per_cycle,5.361
-omb_top,cell_area_um2,7232.09
+omb_top,cell_area_um2,7356.56
 omb_top,core_area_um2,111905
 omb_top,die_area_um2,112117
 omb_top,excepted_endpoints,2054
 omb_top,exceptions,20
-omb_top,hold_slack_ns,-0.008779
+omb_top,hold_slack_ns,0.002652
 omb_top,max_delays_ns,16
 omb_top,period_ns,1
-omb_top,setup_slack_ns,-0.007812
+omb_top,power_mw,378.58
+omb_top,setup_slack_ns,0.001191
 omb_top,synth_cells,37944
 omb_top,timed_endpoints,38856
-omb_top,wire_length_um,606011
+omb_top,wire_length_um,574546
