@@ -69,7 +69,7 @@ Findings
      - SRAM inputs need about 63 ps of hold, more than a flop beside the macro gives.
      - minor
      - Write mask tied inside the wrapper, and one delay cell budgeted on each of the 640 remaining inputs.
-     - hold at every corner at the register-file pins of the routed, extracted slice in the sign-off command's timing. Slice run 11: met at SS and TT, -1.5 ps at FF on one pin (bank 0 ``wdata_in[6]``), open in the pending list. The repair's margin at those pins is now set from this figure
+     - hold at every corner at the register-file pins of the routed, extracted slice in the sign-off command's timing. Met at every corner in the whole sign-off of the signed slice (``slice-trim-16``, hold +4.2 ps at its worst endpoint); slice run 11 had -1.5 ps at FF on one pin (bank 0 ``wdata_in[6]``), from which the repair's margin at those pins is set
    * - 12
      - The sketched outline was off the row and track grid.
      - minor

@@ -1,9 +1,9 @@
 VAXJO-OMB integration notes
 ===========================
 
-The builder is delivered to the cluster as one hard block, ``omb_top``, of 367.308 x 285.12 um in ASAP7. It holds the spine and four hardened copies of ``omb_slice``, runs its core at 1.0 GHz on ``clk`` and its register port at 200 MHz on ``reg_clk``, and routes its signals up to M7 with its supply mesh on M8 and M9.
+The builder is delivered to the cluster as one hard block, ``omb_top``, of 393.228 x 285.12 um in ASAP7. It holds the spine and four hardened copies of ``omb_slice``, runs its core at 1.0 GHz on ``clk`` and its register port at 200 MHz on ``reg_clk``, and routes its signals up to M7 with its supply mesh on M8 and M9.
 
-Every figure below names the run it comes from. The slice that the top now reads is signed: the hold trim on the sixth start of slice run 16's ECO stage (``slice-trim-16``, 66355a3) gives SIGNOFF PASS in both modes, and its views put the slice registers' mean clock insertion at 246.8 ps at SS. The top has no routed run on those views yet, so the hand-off views and most figures below still come from slice run 11 (``slice-final-11``) and top run 17 (``top-final-17``). Both runs ended their whole sign-off with misses, which stand in signoff/pending, so the block is not signed off and the views carry those misses. Runs 18 and 19 of the top change the mesh, the slice clock taps and the spine's placement, and are not yet routed. Figures that rest on a timing model or on the register file's typical-only view are estimates, and are marked so.
+Every figure below names the run it comes from. Both levels are signed off: the slice's hold trim on the sixth start of slice run 16's ECO stage (``slice-trim-16``, 66355a3) and the top's ECO stage on run 31 (``top-eco-31``, 7824246), which reads exactly that slice's views, each give SIGNOFF PASS in a whole sign-off of both modes. The slice's views put its registers' mean clock insertion at 246.8 ps at SS. Flat timing across both levels meets setup at SS and FF and hold at SS, and misses hold by 0.9 ps at FF on five paths; that miss, the flat clock-arrival spread and the slice port budgets that the flat check finds exceeded stand in signoff/pending, as given under Clocks and Slice port budgets. Figures that rest on a timing model or on the register file's typical-only view are estimates, and are marked so.
 
 Placement and orientation
 -------------------------
@@ -27,14 +27,14 @@ The spine is a full-height column in the middle, and the slices stand two on eac
      - 159.948, 285.12
    * - ``u_slice_se``
      - MY
-     - 207.36, 0
-     - 367.308, 138.24
+     - 233.28, 0
+     - 393.228, 138.24
    * - ``u_slice_ne``
      - MY
-     - 207.36, 146.88
-     - 367.308, 285.12
+     - 233.28, 146.88
+     - 393.228, 285.12
 
-The spine between the slices is 47.412 um wide in run 17, and the outline follows from the slice outline fixed at RTL freeze. The floorplan now in the flow (b5e8868) widens the spine to 73.332 um for its vertical routing, which makes the die 393.228 x 285.12 um. No run of it is routed yet, and the eastern slices' origin and the east and north pin positions below will move with it.
+The spine between the slices is 73.332 um wide, derived from its vertical routing demand (doc/plan.rst), and the outline follows from it and the slice outline fixed at RTL freeze. The table and the pin positions below are those of top run 31.
 
 Ports and budgets
 -----------------
@@ -47,22 +47,22 @@ Port budgets are the delays that the cluster may use outside the block. They are
    * - interface
      - ports
      - clock
-     - pins (top run 17)
+     - pins (top run 31)
      - outside, max and min (ps)
    * - triangle
      - ``tri_valid``, ``tri_data[127:0]`` in, ``tri_ready`` out
      - ``clk``
-     - south edge, M5, x = 173.9 to 186.3 um
+     - south edge, M5, x = 179.3 to 199.4 um
      - 400 and 0, both ways
    * - texture
      - ``tex_valid``, ``tex_last``, ``tex_data[255:0]`` in, ``tex_ready`` out
      - ``clk``
-     - north edge, M5, x = 165.1 to 202.2 um
+     - north edge, M5, x = 175.2 to 215.9 um
      - 550 and 0, both ways
    * - micromap
      - ``omm_valid``, ``omm_data[127:0]`` out, ``omm_ready`` in
      - ``clk``
-     - south edge, M5, x = 186.7 to 199.1 um
+     - south edge, M5, x = 200.7 to 220.7 um
      - 450 and 0, both ways
    * - L2 request bus
      - ``l2_in_valid``, ``l2_in_data[71:0]`` in, ``l2_out_valid``, ``l2_out_data[71:0]`` out
@@ -72,31 +72,27 @@ Port budgets are the delays that the cluster may use outside the block. They are
    * - register
      - ``csr_req``, ``csr_we``, ``csr_addr[7:0]``, ``csr_wdata[31:0]`` in, ``csr_ack``, ``csr_rdata[31:0]`` out
      - ``reg_clk``
-     - south edge, M5, x = 166.7 to 173.8 um
+     - south edge, M5, x = 167.0 to 179.2 um
      - 2,500 and 0, both ways
    * - scan data
      - ``scan_in[40:0]`` in, ``scan_out[40:0]`` out
      - ``clk``
-     - south edge, M5, x = 163.4 to 203.9 um
+     - south edge, M5, x = 161.5 to 228.9 um
      - 500 and 0, both ways
    * - clocks and resets
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
      -
-     - south edge, M5, x = 166.5 to 186.4 um
+     - south edge, M5, x = 166.7 (``reg_rst_n``), 166.9 (``reg_clk``), 199.5 (``rst_n``) and 199.7 um (``clk``)
      - see Clocks and Resets
    * - test controls
      - ``scan_en``, ``test_mode``
      - static
-     - south edge, M5, x = 186.5 and 186.6 um
+     - south edge, M5, x = 199.8 and 200.5 um
      - held at 0 in functional mode
 
 In the shift mode every port keeps 4,000 ps of its 10 ns cycle outside.
 
-The top's sign-off of run 17 measured these misses at or near the ports:
-
-* Hold at the L2 bus inputs, -32.3 ps at SS, -26.0 ps at TT and -24.4 ps at FF. Each ``l2_in_data`` bit reaches its register in the L2 station through one buffer, and those registers are clocked later than the mean that the input delay counts from. Until the ECO stage or a later run closes this, the cluster must keep at least 33 ps of its own delay on the bus.
-* Port skew of 75.2 ps against 50 ps at SS, with 254 of 834 port registers outside the band (worst ``u_spine.u_tri_in.out_v1[7]``, 458.8 ps against a mean of 533.9 ps).
-* The ten spine scan ports have no port buffer.
+The whole sign-off of top run 31's ECO stage (``top-eco-31``) meets every port budget at SS, TT and FF in both modes. Port skew is 35.5 ps against 50 ps, so every one of the 834 port registers lies within the band, and every port has a buffer. The L2 bus inputs, which run 17 missed by 32.3 ps of hold, meet hold at every corner.
 
 Clocks
 ------
@@ -111,15 +107,15 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 30 ps, 8 ps
-     - 533.9, 396.0, 320.1 ps
+     - 571.2, 423.4, 341.1 ps
    * - ``reg_clk``
      - 5.0 ns
      - 30 ps, 8 ps
-     - 135.4, 97.8, 77.1 ps
+     - 137.9, 99.6, 78.5 ps
 
-The insertion is the mean arrival at the spine's registers in the sign-off of top run 17, which is also the reference of every port budget. The two clocks are asynchronous. Both SDCs derate cells and wires by 5% each way.
+The insertion is the mean arrival at the block's registers in the sign-off of top run 31's ECO stage, which is also the reference of every port budget. The two clocks are asynchronous. Both SDCs derate cells and wires by 5% each way.
 
-Each slice's ``clk`` pin is driven by the top's tree. Inside the slice, sign-off of slice run 11 puts the mean arrival at 260.5 ps (SS), 191.4 ps (TT) and 152.9 ps (FF) after the slice pin, and the slice's hand-off Liberty gives clock-tree paths of 197.8 to 329.7 ps at SS. Run 17 tapped each slice early by the model's max path, and the flat timing of both routed levels put the slices' registers 132 ps ahead of the spine's on average (436.1 against 568.2 ps, late rising arrivals at SS, estimate on the register file's typical view). Runs 18 and 19 aimed each slice pin at the spine's mean less the midpoint of the model's paths plus 55 ps. The tree now in the flow (ae5ed80) aims it at the spine's mean less the slice registers' measured mean insertion, 234.4 ps at SS for slice run 11, which the slice's views carry in ``omb_slice_clock_insertion.txt``. None of these runs is routed, so the insertion figures above will move.
+Each slice's ``clk`` pin is driven by the top's tree. Inside the slice, the sign-off of the signed slice (``slice-trim-16``) puts the mean arrival at 272.6 ps (SS), 201.8 ps (TT) and 162.5 ps (FF) after the slice pin. The slice's views carry its registers' mean insertion midway between early and late arrivals, 246.8 ps at SS (``omb_slice_clock_insertion.txt``), and the top's tree aims each slice clock pin at the spine registers' mean less that figure. Flat timing of both routed levels (``make check-flat`` on slice run 16's hold trim inside top run 31's ECO stage) puts the slices' registers and the spine's 6.6 ps apart on average at SS (602.3 and 608.9 ps, late rising arrivals) and 6.2 ps apart at FF (368.9 and 362.7 ps), estimates on the register file's typical view. Run 17, which tapped each slice early by the model's longest clock path, had them 132 ps apart.
 
 Resets
 ------
@@ -174,19 +170,19 @@ The block has 41 chains, each from ``scan_in[i]`` to ``scan_out[i]``, which shif
      - 25, 27, 28, 30, 31
    * - 32 to 40
      - spine
-     - 937 (934 on chain 40)
+     - 949 (942 on chain 40)
      - 32 to 39
 
-The table is the trace of the targets check on the routed slice of run 11 and the routed top of run 17, and the scan shift check (``make check-scan-top``) shifted every chain of run 17. Chain 39 starts with the register-clock flops and hands over to the core flops through a lockup latch (``u_spine_scan_lockup``), which is open while ``reg_clk`` is low.
+The table is the trace of the scan shift check (``make check-scan-top``) on top run 31's ECO stage with the signed slice inside, which shifted every chain. Chain 39 starts with the register-clock flops and hands over to the core flops through a lockup latch (``u_spine_scan_lockup``), which is open while ``reg_clk`` is low.
 
 Supplies and power grid
 -----------------------
 
 The block has one supply pair, VDD and VSS, at 0.7 V. The abstract gives the M9 straps as pin shapes, so the cluster's bumps or its own M9 connect there.
 
-The mesh of run 17 has 1.6 um straps on M8 and M9 every 21.6 um for each net (17 M9 and 13 M8 straps a net). Runs 18 and 19 use 1.9 um straps every 7.2 um, since run 17 dropped too far at the slices' supply terminals.
+The mesh has 1.9 um straps on M8 and M9, one of each net every 6.0 um, and the top lands each slice's M6 supply pins from M7 (doc/plan.rst gives the derivation).
 
-We took the bumps 50 um apart on each rail, since the specification gives no pitch, which makes 42 VDD and 35 VSS feed points on the M9 straps (``make top-bumps``, listed under [power] in signoff/omb_top.toml). At the workload power of top run 17 (366.3 mW, each slice counted at the 90.26 mW of slice run 11) a rail carries about 523 mA, or 12.5 mA a VDD bump and 14.9 mA a VSS bump on an even share. These currents are estimates, because the register files' power comes from their typical view with 2.5 mW added to each.
+The bumps stand 40 um apart on each rail, VSS half a pitch off VDD, with both grids centred on the die: 70 VDD and 63 VSS feed points on the M9 straps (``make top-bumps``, listed under [power] in signoff/omb_top.toml). At the workload power of top run 31's ECO stage (378.6 mW, each slice counted at the 92.72 mW of its own sign-off) a rail carries about 541 mA, or 7.7 mA a VDD bump and 8.6 mA a VSS bump on an even share. These currents are estimates, because the register files' power comes from their typical view with 2.5 mW added to each.
 
 .. list-table::
    :header-rows: 1
@@ -195,23 +191,23 @@ We took the bumps 50 um apart on each rail, since the specification gives no pit
      - share of the 3% static drop
      - measured VDD
      - measured VSS
-   * - slice (run 11)
+   * - slice (``slice-trim-16``)
      - 0.8%
-     - 0.96% (6.75 mV)
-     - 1.46% (10.2 mV)
-   * - top (run 17)
+     - 0.34% (2.4 mV)
+     - 0.29% (2.1 mV)
+   * - top (``top-eco-31``)
      - 2.2%
-     - 14.5% (101 mV)
-     - 15.3% (107 mV)
+     - 1.88% (13.1 mV)
+     - 1.88% (13.2 mV)
 
-Both levels miss their share. The top's worst nodes are the slices' supply terminals, which the denser mesh of runs 18 and 19 is meant to reach. The slice grid now in the flow gave 0.31% on VDD and 0.36% on VSS in an estimate on run 11's placement, and has not been routed.
+Both levels meet their share, so the block's drop stays within 3% with the slice's share on top of the top's.
 
 L2 request bus
 --------------
 
-The cluster's L2 request bus crosses the block from west to east through one register stage in the spine's L2 station. Its 73 inputs stand on the west edge and its 73 outputs on the east edge, on M6 from y = 193.104 to 238.928 um on the band's open tracks (top run 17). This is the height of the upper slices' band, which runs from 46.08 to 92.16 um inside each slice (192.96 to 239.04 um in the block), and the bus runs through ``u_slice_nw``, the spine and ``u_slice_ne`` on M6 in that band.
+The cluster's L2 request bus crosses the block from west to east through one register stage in the spine's L2 station. Its 73 inputs stand on the west edge and its 73 outputs on the east edge, on M6 from y = 193.104 to 238.928 um on the band's open tracks (top run 31). This is the height of the upper slices' band, which runs from 46.08 to 92.16 um inside each slice (192.96 to 239.04 um in the block), and the bus runs through ``u_slice_nw``, the spine and ``u_slice_ne`` on M6 in that band.
 
-Inside the band each slice keeps M6 free except for four pairs of supply straps (0.288 um, 10.8 um apart), which leave 666 of 719 M6 tracks open (slice abstract of run 11). The slice grid now in the flow (4231692) carries every M6 pair through the band, which leaves 613 tracks open, and has not been routed. Outside the band the slice abstract covers M6 whole. The top's M7 straps cover some gcell columns over the band completely, and in run 17 global routing left 8 gcells over by one track to the detailed router, each an L2 net stepping between M6 tracks on M7 under such a strap.
+Inside the band each slice keeps M6 free except for its supply pairs (0.288 um straps at a 5.4 um pitch), which leave 613 of 719 M6 tracks open (the signed slice's abstract). Outside the band the slice abstract covers M6 whole. The top's M7 straps cover some gcell columns over the band completely, and in run 31 global routing left 4 gcells over on M7 to the detailed router, which routed the top with no marker left.
 
 The cluster brings the bus to the west pins and takes it from the east pins on M6 at the same heights. The top's abstract covers every layer that the block uses, so nothing of the cluster's is routed across it.
 
@@ -225,51 +221,83 @@ Each slice port is registered at both ends, and the slice's SDC gives every port
 
    * - slice ports
      - direction
-     - outside, max and min (ps)
+     - budget outside, max and min (ps)
+     - most used, func at SS (ps)
+     - least used, func at FF (ps)
    * - ``rst_n``
      - in
      - 500 and 0
-   * - ``job_*``
+     - 315.4 (``u_slice_nw``)
+     - 27.9
+   * - ``job_valid``
      - in
      - 500 and 0
+     - 131.3
+     - 8.7
+   * - ``job_data``
+     - in
+     - 500 and 0
+     - 305.2
+     - -2.0 (``u_slice_sw/job_data[122]``)
    * - ``credit``
      - out
      - 500 and 0
-   * - ``fill_*``
+     - 278.8
+     - -19.2 (``u_slice_nw``)
+   * - ``fill_valid``
      - in
      - 500 and 0
-   * - ``result_*``, ``conflict*``
-     - out
-     - 500 and 0
-   * - ``scan_en``, ``test_mode``, ``scan_in*``
+     - 302.6
+     - 43.4
+   * - ``fill_beat``
      - in
      - 500 and 0
-   * - ``scan_out*``
+     - 212.9
+     - 0.0
+   * - ``fill_buffer``
+     - in
+     - 500 and 0
+     - 209.3
+     - 10.2
+   * - ``fill_data``
+     - in
+     - 500 and 0
+     - 221.1
+     - -2.0 (``u_slice_sw/fill_data[109]``)
+   * - ``result_valid``
      - out
      - 500 and 0
+     - 336.4
+     - 9.2
+   * - ``result_tag``
+     - out
+     - 500 and 0
+     - 353.4
+     - -16.7 (``u_slice_nw/result_tag[2]``)
+   * - ``result_word``
+     - out
+     - 500 and 0
+     - 291.6
+     - -40.1 (``u_slice_nw/result_word[23]``)
+   * - ``conflict``
+     - out
+     - 500 and 0
+     - 168.8
+     - -14.4 (``u_slice_sw/conflict[1]``)
+   * - ``scan_in``
+     - in
+     - 500 and 0
+     - 754.5 (``u_slice_ne/scan_in[5]``)
+     - -9.1 (``u_slice_sw/scan_in[5]``)
+   * - ``scan_out``
+     - out
+     - 500 and 0
+     - 705.3 (``u_slice_ne/scan_out[1]``)
+     - 35.1
 
-The flat check (``make check-flat``, 2eb7dd3) timed the routed and extracted netlists of slice run 11 inside top run 17 and measured each slice port's use. It reports the count over all 2,404 slice ports and the worst port, not a figure for each group. These figures are estimates on the register file's typical view.
+The table gives, for each group, the most and the least time that the flat check (``make check-flat``, slice run 16's hold trim inside top run 31's ECO stage, both extracted) measured outside the slice, over the four slices: the late use at SS in func, the early at FF. An input is judged at its loads inside the slice and an output at its driver there. ``scan_en`` and ``test_mode`` are held by case analysis in func and are not timed. These figures are estimates on the register file's typical view.
 
-.. list-table::
-   :header-rows: 1
-
-   * - mode and side
-     - ports outside the budget
-     - worst use
-   * - functional, late (SS)
-     - 67 over 500 ps
-     - 753.2 ps at ``u_slice_nw/scan_out[2]``
-   * - functional, early (FF)
-     - 306 under 0 ps
-     - -95.8 ps at ``u_slice_ne/result_word[47]``
-   * - shift, late (SS)
-     - 40 over 500 ps
-     - 4,234.5 ps at ``u_slice_ne/scan_out[0]``, within the tester's 4 ns
-   * - shift, early (FF)
-     - 299 under 0 ps
-     - -106.7 ps at ``u_slice_ne/result_word[47]``
-
-The early misses lie on the same paths as the flat hold misses, from the slices' result registers into the spine's station registers, which are clocked about 132 ps later (see Clocks). The worst late ones are on ``scan_out``, whose last flops drive the port without a buffer in slice run 11.
+Late, only the scan ports exceed the budget: all 64 are over 500 ps (4,254.5 ps in shift, where the top's port budget is the tester's 4 ns), since chains 0 to 31 run straight from the top's own scan ports, whose budget is 500 ps in func. Flat setup is met on them in both modes. Early, 253 of the 2,404 ports use less than 0 ps, in the groups with a negative figure above, most of them ``result_word`` outputs into the spine's station registers, which are clocked up to 40 ps after the slice registers' mean. Flat hold on these paths is met at SS and missed by 0.9 ps at FF on 5 of them, from ``u_slice_nw``'s result registers into ``u_spine.g_station[0]``; those stand in signoff/pending.
 
 Views
 -----
@@ -313,8 +341,8 @@ A level's views come from the database that ``make signoff`` signs, and the SPEF
      - default
      - chooses
    * - ``HANDOFF_SLICE_STAGE``
-     - ``eco``
-     - ``final`` takes the slice's routed database before its ECO stage, with that database's sign-off
+     - ``trim``
+     - ``eco`` or ``final`` takes the slice's database before its hold trim or its ECO stage, with that database's sign-off
    * - ``TOP_SIGNOFF_STAGE``
      - ``eco``
      - ``final`` hands off the routed top before its ECO stage
@@ -325,20 +353,15 @@ A level's views come from the database that ``make signoff`` signs, and the SPEF
      - the stage's ``.done`` file
      - the stamp named in the manifest
    * - ``HANDOFF_SLICE_RUN``, ``HANDOFF_TOP_RUN``
-     - ``slice-final-11``, ``top-final-17``
+     - ``slice-trim-16``, ``top-eco-31``
      - the run whose commit the manifest gives
    * - ``HANDOFF_SLICE_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``
-     - build/signoff/omb_slice, build/signoff/omb_top
+     - build/signoff/omb_slice_trim, build/signoff/omb_top_eco
      - the sign-off run that read the database
-
-The top's default work folder no longer holds a routed database, so the current views were built with the top pointed at run 17::
-
-    make handoff HANDOFF_TOP_RESULTS=build/flow_top17/results/asap7/omb_top/base \
-      HANDOFF_TOP_STAMP=build/flow_top17/stamps/final.done
 
 ``make check-handoff`` reads every view back. KLayout reads each LEF and GDS and compares their outlines, OpenROAD reads each abstract with the kit's LEF and compares its pins with the slow model's, and OpenSTA links each netlist with its SPEF, SDC and the level's model of each corner and compares the model's pins with the netlist's ports. A missing file, a file that differs from the manifest, a reader's error or warning other than the kit's own, an unparsed result or a time-out fails the check. ``make selftest-handoff`` truncates a copy of the slice's slow Liberty and breaks the first pin of a copy of its abstract, and must see the check fail on both.
 
-``make slice-eco`` and ``make top-eco`` apply a bounded repair to a copy of the routed level in a flow variant of its own (``flow/common/eco.tcl`` through each level's ``eco.tcl``), with the extraction of that database's timing run (``make slice-signoff-base``, ``top-signoff-base``) as parasitics, and each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs the result. The repair leaves the clock tree's cells and the nets kept by the level's script as they are, and its detailed route takes the whole level again: slice run 16's took 1 h 18 min at 8 threads and 26.8 GB. The top's stage has not yet run to its end (it was started on run 17 and stopped in its repair).
+``make slice-eco`` and ``make top-eco`` apply a bounded repair to a copy of the routed level in a flow variant of its own (``flow/common/eco.tcl`` through each level's ``eco.tcl``), with the extraction of that database's timing run (``make slice-signoff-base``, ``top-signoff-base``) as parasitics, and each level's configuration (signoff/omb_slice.toml, signoff/omb_top.toml) signs the result. The repair leaves the clock tree's cells and the nets kept by the level's script as they are, and its detailed route takes the whole level again, since the incremental global route keeps no wire: slice run 16's sixth start took 1 h 25 min at 8 threads, top run 31's 1 h 37 min at 12 threads (28.3 GB peak). The slice's hold trim (``make slice-signoff-eco slice-trim``) then swaps cells on its last hold misses to a slower threshold voltage on the ECO stage's database, with no wire moved, and the top has the same stage (``make top-signoff-eco top-trim``, with setup and slew swaps to a faster threshold voltage ahead of the hold trim), which its ECO stage did not need.
 
 Known limits of the views
 -------------------------
