@@ -32,7 +32,7 @@ Each figure names its run (runs/runs.csv) and commit. Figures that rest on the r
 | flat timing, func and shift | setup and hold met at SS and FF | setup +1.2 ps SS; hold +8.2 ps SS, -0.9 ps FF on 5 paths from `u_slice_nw`'s result registers into the spine's station (estimates) | `make check-flat` on `slice-trim-16` inside `top-eco-31` |
 | flat clock arrival | one mean arrival for slices and spine | slices 602.3 ps and spine 608.9 ps at SS (6.6 ps apart; run 17: 132 ps); the check's bound of 50 ps on every register fails at 124.7 ps on a register that useful skew moved | `make check-flat`, same run |
 | slice port budgets | 500 ps outside, 0 ps at least | late only the 64 scan ports exceed (754.5 ps), fed straight from the top's scan ports; 253 ports under 0 ps early (-40.1 ps), mostly results into the spine's station | `make check-flat`, same run; table in doc/integration.rst |
-| hand-off views | every view reads back | see Status | `make handoff check-handoff` |
+| hand-off views | every view reads back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF and SDC of both levels (21 files) read back | `make handoff check-handoff` on `slice-trim-16` and `top-eco-31`, b47d28b |
 
 Records: runs/omb_slice_route.rst and runs/omb_top_route.rst hold each level's back-end runs with report excerpts and pictures, runs/signoff.csv the figures of each level's recorded sign-off, and runs/window_size.rst the window-size choice.
 
