@@ -7,21 +7,13 @@
 # the whole slice again. The database is timed with sign-off's SDC (TRIM_SDC) and with the SPEF of
 # sign-off's run on this very database (TRIM_PARASITICS, a corner each), which stays exact since no
 # wire moves.
-# As in sign-off, the SDC is read once the parasitics are in, in the func mode with the tree built,
-# since its port delays count from the registers' mean clock arrival. trim.sdc is empty.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb trim.sdc
-read_spef -corner slow $::env(TRIM_PARASITICS)/SS.spef
-read_spef -corner fast $::env(TRIM_PARASITICS)/FF.spef
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(TRIM_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] vt_swap.tcl]
+vt_load 5_route.odb
 
 set block [ord::get_db_block]
 set hold_margin $::env(TRIM_HOLD_MARGIN)
 set setup_floor $::env(TRIM_SETUP_MARGIN)
-source [file join [file dirname [info script]] vt_swap.tcl]
 
 # Endpoints under the margin, by name: a path object is stale once the timer updates after a swap.
 proc hold_misses {margin} {

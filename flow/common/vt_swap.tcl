@@ -2,6 +2,20 @@
 # Shared by the hold trim (flow/common/trim.tcl) and the top's setup and slew trim
 # (flow/omb_top/speed.tcl). A cell's layout is the same in each threshold voltage, so a swap moves
 # no wire and the level's extraction stays exact.
+# The routed database, timed as sign-off times it in the func mode: the SPEF of sign-off's run on this
+# very database (TRIM_PARASITICS, a corner each), then sign-off's SDC (TRIM_SDC) with the tree
+# built, since its port delays count from the registers' mean clock arrival. trim.sdc is empty.
+proc vt_load {odb} {
+  load_design $odb trim.sdc
+  read_spef -corner slow $::env(TRIM_PARASITICS)/SS.spef
+  read_spef -corner fast $::env(TRIM_PARASITICS)/FF.spef
+  set ::SIGNOFF_MODE func
+  set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
+  read_sdc $::env(TRIM_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 set vt_slower {SL L L R}
 set vt_faster {R L L SL}
 

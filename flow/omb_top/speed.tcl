@@ -6,13 +6,8 @@
 # database is timed as in that trim, with sign-off's SDC (TRIM_SDC) and the SPEF of sign-off's run on
 # the routed database (TRIM_PARASITICS, a corner each), which stays exact since no wire moves.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_base.odb trim.sdc
-read_spef -corner slow $::env(TRIM_PARASITICS)/SS.spef
-read_spef -corner fast $::env(TRIM_PARASITICS)/FF.spef
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-read_sdc $::env(TRIM_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] ../common/vt_swap.tcl]
+vt_load 5_route_base.odb
 
 set block [ord::get_db_block]
 set setup_margin $::env(TRIM_SETUP_TARGET)
@@ -34,8 +29,6 @@ proc slvt_share {} {
   return [expr {$cells ? double($slvt) / $cells : 0.0}]
 }
 set share_cap $::env(TRIM_SLVT_SHARE)
-
-source [file join [file dirname [info script]] ../common/vt_swap.tcl]
 
 # An endpoint by name: a register pin or an output port.
 proc endpoint_object {name} {
