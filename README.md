@@ -21,6 +21,7 @@ Each figure names its run (runs/runs.csv) and commit. Figures that rest on the r
 | clock slew | 60 ps | met at both levels | `slice-trim-16`, `top-eco-31` |
 | slew and capacitance | Liberty's limits | met at both levels | `slice-trim-16`, `top-eco-31` |
 | routing, DRC, LVS | clean | pass at both levels; at the top the command's DRC ran on 232 of the die's 1,160 windows | `slice-trim-16`, `top-eco-31` |
+| power on the sustained workload | reported, no limit | slice 92.7 mW (64.1 mW of it in the register files, typical view), top 378.6 mW with the four slices (estimates) | `slice-trim-16`, `top-eco-31` |
 | static drop | 0.8% in the slice, 2.2% at the top | slice 0.34% VDD, 0.29% VSS at 92.7 mW; top 1.88% on each rail at 378.6 mW, with 70 VDD and 63 VSS bumps 40 um apart | `slice-trim-16`, `top-eco-31` |
 | slice outline | at most 22,112 um2, height a multiple of 8.64 um | 159.948 x 138.24 um | `slice-place-14` |
 | top outline | slices abutting the spine, channels at most 10 um | 393.228 x 285.12 um, spine 73.332 um from its routing demand, channel 8.64 um | targets check on `top-eco-31` |
