@@ -45,7 +45,7 @@ The RTL was frozen at slice 89e9c16 and top 4e6642b; since then the spine's cloc
 
 Closed: the specification and plan (doc/interface.rst, doc/plan.rst), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the RTL, the testbench with coverage and mutants, constraints for both modes, both levels signed off, and the own checks with their damaged-input tests (scan shift, reset, targets, floorplan, flat timing, hand-off read-back).
 
-Open, each in signoff/pending with its figure and cause:
+Open (the flat items stand in signoff/pending with their figures and causes):
 - Flat hold at FF, -0.9 ps on 5 paths: the top's ECO stage repaired hold to 5 ps on the slice's FF model, and flat timing reads about 6 ps less there. A larger hold margin on the paths from slice outputs in the top's ECO stage would cover it; each ECO start routes the whole top again (1 h 37 min), so it was not started.
 - The flat check's clock arrival (every register within 50 ps of the mean: 124.7 ps at a useful-skew register) and the slice port budgets (the scan ports' late budget, and early use below 0 ps at the spine's station).
 - Release 1.0: the rebuild from a fresh clone (`make signoff`) has not been run, so no release is stated.
