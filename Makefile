@@ -154,7 +154,8 @@ include handoff.mk
 
 # Each level: the routed database, its timing run for the ECO stage's parasitics (whose verdict
 # is not the level's and does not stop the build), the ECO stage, and the whole sign-off of the
-# ECO stage's database. The top is built on the views of the slice's ECO stage.
+# hand-off database: at the slice the hold trim on the ECO stage's database (after the ECO stage's
+# own timing run), at the top the ECO stage's. The top is built on the views of the slice's trim.
 signoff:
 	$(MAKE) slice-final
 	-$(MAKE) slice-signoff-base
