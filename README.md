@@ -46,7 +46,7 @@ The RTL was frozen at slice 89e9c16 and top 4e6642b; since then the spine's cloc
 Closed: the specification and plan (doc/interface.rst, doc/plan.rst), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the RTL, the testbench with coverage and mutants, constraints for both modes, both levels signed off, and the own checks with their damaged-input tests (scan shift, reset, targets, floorplan, flat timing, hand-off read-back).
 
 Open (the flat items stand in signoff/pending with their figures and causes):
-- Flat hold at FF, -0.9 ps on 5 paths from `u_slice_nw`'s result registers into the spine's station. The top's sign-off reads +28.4 ps on the same paths, because the slice's FF view gives one clock-to-output per output, the late one (about 230 ps against 191 ps in flat timing), so it hides about 29 ps of hold at the slice outputs. The fix belongs where the views are written (flow/omb_slice/views.tcl), followed by a hold repair of the top on the corrected view; a flat probe that swapped the six capture registers to RVT read +0.03 ps.
+- Flat hold at FF, -0.9 ps on 5 paths from `u_slice_nw`'s result registers into the spine's station. The top's sign-off reads +28.4 ps on the same paths, because the slice's FF view gives one clock-to-output per output, 219.6 ps after derating against 190.9 ps in flat timing (the late derate explains about 10 ps of it, the rest is not traced), so it hides about 29 ps of hold at the slice outputs. The fix belongs where the views are written (flow/omb_slice/views.tcl), followed by a hold repair of the top on the corrected view; a flat probe that swapped the six capture registers to RVT read +0.03 ps.
 - The flat check's clock arrival (every register within 50 ps of the mean: 124.7 ps at a useful-skew register) and the slice port budgets (the scan ports' late budget, and early use below 0 ps at the spine's station).
 - Release 1.0: the rebuild from a fresh clone (`make signoff`) has not been run, so no release is stated.
 - Repetitions left: the two levels' restitch.tcl, and useful_skew.tcl against flow/common/clock_tap.tcl, both inputs of the slice's tree stage, which folding would rebuild.
