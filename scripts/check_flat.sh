@@ -4,7 +4,7 @@ out=${OUT:-build/checks/flat}
 CHECK_NAME="FLAT TIMING"
 source "$(dirname "$0")/check_common.sh"
 
-require_tools openroad sta timeout
+require_tools openroad sta timeout python3
 [ -n "${SLOW_LIBS:-}" ] && [ -n "${FAST_LIBS:-}" ] || fail "SLOW_LIBS and FAST_LIBS are not set"
 rm -rf "$out"
 mkdir -p "$out/liberty"
@@ -78,12 +78,18 @@ for level in slice top; do
   echo "$level netlist ${!netlist_var}, parasitics ${!spef_var}"
 done
 
+# NETS ACROSS THE SLICE EDGES
+# Both levels' part of each such net, for the sessions to compare with the timer's.
+python3 scripts/flat_edges.py "$TOP_SPEF" "$SLICE_SPEF" "$out/edges.txt" u_slice_nw u_slice_sw u_slice_ne u_slice_se \
+  > "$out/edges.log" 2>&1 || fail "nets across the slice edges: $(tail -1 "$out/edges.log")"
+cat "$out/edges.log"
+
 # SESSIONS
 # One corner a session, two sessions at a time.
 run() {
   local mode=$1 corner=$2 libs=$3
   MODE=$mode CORNER=$corner LIBS="$libs" TOP_NETLIST=$TOP_NETLIST SLICE_NETLIST=$SLICE_NETLIST TOP_SPEF=$TOP_SPEF \
-    SLICE_SPEF=$SLICE_SPEF PARASITICS=$parasitics CLOCK_TREE=$clock_tree REPORT=$out/${mode}_$corner.txt \
+    SLICE_SPEF=$SLICE_SPEF EDGES=$out/edges.txt PARASITICS=$parasitics CLOCK_TREE=$clock_tree REPORT=$out/${mode}_$corner.txt \
     timeout 3600 sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1
 }
 status=0

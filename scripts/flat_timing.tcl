@@ -6,12 +6,12 @@ proc fail {message} {
   exit 1
 }
 
-foreach variable {MODE CORNER LIBS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF PARASITICS CLOCK_TREE REPORT} {
+foreach variable {MODE CORNER LIBS TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF EDGES PARASITICS CLOCK_TREE REPORT} {
   if {![info exists ::env($variable)]} {
     fail "$variable is not set"
   }
 }
-foreach file [concat $::env(LIBS) $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $::env(TOP_SPEF) $::env(SLICE_SPEF)] {
+foreach file [concat $::env(LIBS) $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $::env(TOP_SPEF) $::env(SLICE_SPEF) $::env(EDGES)] {
   if {![file exists $file]} {
     fail "no file $file"
   }
@@ -37,17 +37,20 @@ foreach slice $slices {
 }
 
 # PARASITICS
+# The top's SPEF first: read in this order, the timer joins each net across a slice edge at the
+# slice pin. Read the other way, such a net kept no wire of either level (on top run 31's routed
+# database, 0 fF on u_slice_nw's clk net against 7.08 fF from the two files).
+read_spef $::env(TOP_SPEF)
 foreach slice $slices {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
-read_spef $::env(TOP_SPEF)
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] "\n"]
 
-# Each level's SPEF stops at the slice edge, so a net across it is annotated on both sides and the
-# timer reports it as partly annotated. Only such nets may be partly annotated, and only drivers
-# without loads may have no parasitics.
+# Each level's SPEF stops at the slice edge. Joined, a net across it is annotated in full; only such
+# nets may be reported as partly annotated (the check of nets across the edges below then finds
+# the part missing), and only drivers without loads may have no parasitics.
 proc level_of {name} {
   return [expr {[regexp {^(u_slice_\w+)/} $name -> slice] ? $slice : "top"}]
 }
@@ -111,7 +114,64 @@ if {$section ne "partial"} {
 if {[llength $unannotated] > 0 || [llength $inside_misses] > 0} {
   fail "[llength $unannotated] drivers without parasitics ([lrange $unannotated 0 4]), [llength $inside_misses] nets inside one level partly annotated ([lrange $inside_misses 0 2])"
 }
-puts "parasitics: $partial nets across the slice edges, each annotated on both sides"
+puts "parasitics: $partial nets across the slice edges partly annotated by either level"
+
+# NETS ACROSS THE SLICE EDGES
+# scripts/flat_edges.py lists each net across a slice edge with the sum of both levels' total
+# capacitance, the part of it that the slice's SPEF couples at its port nodes, and each slice pin
+# whose port has no net inside the slice. The timer leaves that coupling out when it joins the
+# parts (on top run 32's routed database, u_slice_ne/result_word[62]: 0.875 fF against a sum of
+# 0.932 fF, of which 0.055 fF couple at the port node). The timer's wire capacitance on each net
+# must lie between the sum less that coupling and the sum, within 0.02 fF, so that no level's part
+# is missing, and an open pin may have no cell pin inside its slice.
+set edge_nets 0
+set edge_misses {}
+set open_misses {}
+set worst_edge 0.0
+set edges_file [open $::env(EDGES)]
+foreach line [split [read $edges_file] "\n"] {
+  if {[regexp {^net (\S+) ([0-9.]+) ([0-9]+) ([0-9.]+)$} $line -> name expected count coupling]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "no slice pin $name from $::env(EDGES)"
+    }
+    set net [lindex [get_nets -quiet -of_objects $pin] 0]
+    if {$net eq ""} {
+      fail "no net on $name"
+    }
+    set wire [sta::capacitance_sta_ui [$net wire_capacitance [sta::cmd_scene] max]]
+    set error [expr {$wire > $expected ? $wire - $expected : max(0.0, $expected - $coupling - $wire)}]
+    if {$error > 0.02} {
+      lappend edge_misses [format "%s %.3f fF for %.3f less %.3f" $name $wire $expected $coupling]
+    }
+    set worst_edge [expr {max($worst_edge, $error)}]
+    incr edge_nets
+  } elseif {[regexp {^open (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      fail "no slice pin $name from $::env(EDGES)"
+    }
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set connected [$iterator next]
+      if {![$connected is_hierarchical] && [level_of [get_full_name $connected]] eq [level_of $name]} {
+        lappend open_misses "$name ([get_full_name $connected])"
+      }
+    }
+    $iterator finish
+  } elseif {[string trim $line] ne ""} {
+    fail "unread line in $::env(EDGES): $line"
+  }
+}
+close $edges_file
+if {$edge_nets == 0} {
+  fail "no net across a slice edge in $::env(EDGES)"
+}
+if {[llength $edge_misses] > 0 || [llength $open_misses] > 0} {
+  fail "[llength $edge_misses] of $edge_nets nets across the slice edges without both levels' wire ([lrange $edge_misses 0 2]), [llength $open_misses] open slice pins with cells inside ([lrange $open_misses 0 2])"
+}
+puts [format "parasitics: %d nets across the slice edges carry both levels' wire, at most %.3f fF outside the files' bounds" \
+  $edge_nets $worst_edge]
 
 # CONSTRAINTS
 # The top's SDC holds scan_en by case analysis only in a sign-off session, which SIGNOFF_MODE marks.

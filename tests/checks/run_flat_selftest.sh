@@ -64,19 +64,40 @@ register=$register awk '$2 == ENVIRON["register"] { cut = 1 } cut && /\.CLK\(/ {
   "$top_netlist" > "$work/top.v"
 grep -c '\.CLK()' "$work/top.v" | grep -qx 1 || { echo "SELFTEST FAIL: the clock of $register was not cut"; exit 1; }
 
+# The nets across the slice edges, and a copy in which the first net's sum is raised by 0.1 fF
+# beyond its port coupling, so that the timer's wire on it falls short, as if it had dropped part
+# of a level's wire.
+python3 scripts/flat_edges.py "$top_spef" "$slice_spef" "$work/edges.txt" u_slice_nw u_slice_sw u_slice_ne u_slice_se \
+  > "$work/edges.log" 2>&1 || { echo "SELFTEST FAIL: $(tail -1 "$work/edges.log")"; exit 1; }
+awk '$1 == "net" && !done { $3 = sprintf("%.6f", $3 + $5 + 0.1); done = 1 } { print }' "$work/edges.txt" > "$work/edges_raised.txt"
+cmp -s "$work/edges.txt" "$work/edges_raised.txt" && { echo "SELFTEST FAIL: no net across a slice edge"; exit 1; }
+
 session() {
-  local name=$1 mode=$2 top_netlist=$3 slice_spef=$4
+  local name=$1 mode=$2 top_netlist=$3 slice_spef=$4 edges=$5
   MODE=$mode CORNER=slow LIBS="$checked_libs" TOP_NETLIST=$top_netlist SLICE_NETLIST=$slice_netlist TOP_SPEF=$top_spef \
-    SLICE_SPEF=$slice_spef PARASITICS=extracted CLOCK_TREE=1 REPORT=$work/$name.txt \
+    SLICE_SPEF=$slice_spef EDGES=$edges PARASITICS=extracted CLOCK_TREE=1 REPORT=$work/$name.txt \
     timeout 3600 sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > "$work/$name.log" 2>&1
 }
-session missing_net func "$top_netlist" "$work/slice.spef" &
+# Each damaged input must fail, and for its own reason.
+expect() {
+  local name=$1 pid=$2 reason=$3 what=$4
+  if wait "$pid"; then
+    echo "SELFTEST FAIL: flat timing passed $what"
+    return 1
+  fi
+  grep -q -- "$reason" "$work/$name.log" ||
+    { echo "SELFTEST FAIL: flat timing failed on $what, but not for it: $(grep -m1 'FAIL' "$work/$name.log")"; return 1; }
+}
+session missing_net func "$top_netlist" "$work/slice.spef" "$work/edges.txt" &
 missing_net=$!
-session unclocked shift "$work/top.v" "$slice_spef" &
+session unclocked shift "$work/top.v" "$slice_spef" "$work/edges.txt" &
 unclocked=$!
 status=0
-wait $missing_net && { echo "SELFTEST FAIL: flat timing passed a slice SPEF with a net missing"; status=1; }
-wait $unclocked && { echo "SELFTEST FAIL: flat timing passed a spine register without a clock"; status=1; }
+expect missing_net $missing_net "drivers without parasitics" "a slice SPEF with a net missing" || status=1
+expect unclocked $unclocked "^FAIL  *clocked_shift_slow" "a spine register without a clock" || status=1
+session edge_wire func "$top_netlist" "$slice_spef" "$work/edges_raised.txt" &
+expect edge_wire $! "nets across the slice edges without both levels' wire" \
+  "a net across a slice edge with less wire than both levels' SPEF hold" || status=1
 [ $status -eq 0 ] || exit 1
 
 grep -q 'FLAT TIMING FAIL: [1-9][0-9]* drivers without parasitics' "$work/missing_net.log" ||
@@ -86,4 +107,5 @@ grep -q "^FAIL  clocked_shift_slow  *1 of [0-9]* register clock pins without a r
   { echo "SELFTEST FAIL: the register without a clock was not the only one reported"; grep -E '^(pass|open|FAIL)' "$work/unclocked.log"; exit 1; }
 echo "SELFTEST PASS: flat timing rejected $(grep -m1 'FLAT TIMING FAIL' "$work/missing_net.log" | cut -c1-100)"
 echo "SELFTEST PASS: flat timing rejected $(grep -m1 '^FAIL  clocked_shift_slow' "$work/unclocked.log" | cut -c1-140)"
+echo "SELFTEST PASS: flat timing rejected $(grep -m1 'FLAT TIMING FAIL' "$work/edge_wire.log" | cut -c1-140)"
 echo "SELFTEST PASS: the clock gate passes its rising edge with scan_en at 1 only through the check's library"
