@@ -22,83 +22,16 @@ if {$source ne "3_place"} {
 }
 
 # CONSTRAINTS
-# The ports' driving cells and the outputs' load are left out, because write_timing_model counts
-# them into every arc, and the top times its own drivers and loads.
+# The ports' driving cell is left out, because write_timing_model counts it into every arc and
+# the top times its own drivers.
 proc set_driving_cell {args} {}
-proc set_load {args} {}
 read_sdc $::env(VIEWS_SDC)
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING MODEL
-set lib $::env(RESULTS_DIR)/omb_slice_$corner.lib
-write_timing_model -library_name omb_slice_$corner -cell_name omb_slice $lib
+write_timing_model -library_name omb_slice_$corner -cell_name omb_slice \
+  $::env(RESULTS_DIR)/omb_slice_$corner.lib
 utl::info FLW 9030 "Wrote omb_slice_$corner.lib from $source.odb."
-
-# EARLY PATH IN THE FAST VIEW
-# write_timing_model gives each clock-to-output arc one table, from the late path, and no derate.
-# The fast view serves hold at the top, so each such table is lowered by the port's late less
-# early arrival in this session, without derates (the top applies its own), for each output edge.
-# The early path differs from the late one here by the pins' minimum against maximum capacitance
-# (8.7 ps at result_word[11] on slice run 16's hold trim). With the output load left out as well,
-# that table starts at 207.9 ps instead of 229.8 ps, and the top, read through it on top run 32's
-# routed database with sign-off's FF extraction, times hold into the spine's station at 8.3 ps
-# where flat timing reads 9.7 ps and the earlier view read 28.1 ps. The typical view keeps the
-# late path, for setup at TT.
-if {$corner eq "fast"} {
-  unset_timing_derate
-  set lower [dict create]
-  foreach port [get_ports -quiet * -filter "direction == output"] {
-    set pin [sta::get_port_pin $port]
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      set late [get_property $pin arrival_max_$edge]
-      set early [get_property $pin arrival_min_$edge]
-      if {[string is double -strict $late] && [string is double -strict $early]} {
-        if {$early > $late} { utl::error FLW 9035 "$name $edge: early arrival $early after late $late." }
-        dict set lower $name $edge [expr {$late - $early}]
-      }
-    }
-  }
-  set in [open $lib]
-  set text [read $in]
-  close $in
-  set out [open $lib w]
-  set pin ""
-  set clocked 0
-  set table ""
-  set arcs 0
-  set lowered 0
-  set most 0.0
-  foreach line [split [string trimright $text "\n"] "\n"] {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} { set pin $name; set clocked 0 }
-    if {[regexp {^\s*timing\(\)} $line]} { set clocked 0 }
-    if {[regexp {^\s*timing_type : rising_edge\s*;} $line]} { set clocked 1; incr arcs }
-    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {}
-    if {$clocked && $table in {cell_rise cell_fall} \
-        && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
-      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
-      if {![dict exists $lower $pin $edge]} {
-        utl::error FLW 9036 "No early and late arrival at $pin ($edge) for its clock-to-output table."
-      }
-      set shift [dict get $lower $pin $edge]
-      set most [expr {max($most, $shift)}]
-      set lowered_values {}
-      foreach value [split $values ","] {
-        lappend lowered_values [format "%.5f" [expr {[string trim $value] - $shift}]]
-      }
-      set line "$head[join $lowered_values ,]$tail"
-      incr lowered
-      set table ""
-    }
-    puts $out $line
-  }
-  close $out
-  if {$arcs == 0 || $lowered != 2 * $arcs} {
-    utl::error FLW 9038 "Lowered $lowered tables on $arcs clock-to-output arcs, not two on each."
-  }
-  utl::info FLW 9037 [format "Lowered %d clock-to-output tables of the fast view to the early path, the most by %.1f ps." \
-    $lowered $most]
-}
 
 if {$corner ne "slow"} { exit }
 
