@@ -3,7 +3,7 @@ VAXJO-OMB integration notes
 
 The builder is delivered to the cluster as one hard block, ``omb_top``, of 393.228 x 285.12 um in ASAP7. It holds the spine and four hardened copies of ``omb_slice``, runs its core at 1.0 GHz on ``clk`` and its register port at 200 MHz on ``reg_clk``, and routes its signals up to M7 with its supply mesh on M8 and M9.
 
-Every figure below names the run it comes from. The design is not signed off: that needs one ``make signoff`` run from a clean checkout with SIGNOFF PASS at every level and the project's own checks passing, the flat timing check among them, and that run has not been completed, while the flat check fails as given below. Each level's hand-off database has had a whole sign-off of both modes with SIGNOFF PASS: the slice's hold trim on the sixth start of slice run 16's ECO stage (``slice-trim-16``, 66355a3) and the top's ECO stage on run 31 (``top-eco-31``, 7824246), which reads exactly that slice's views. The slice's views put its registers' mean clock insertion at 246.8 ps at SS. Flat timing across both levels meets setup at SS and FF and hold at SS, and misses hold by 0.9 ps at FF on five paths; that miss, the flat clock-arrival spread and the slice port budgets that the flat check finds exceeded stand in signoff/pending, as given under Clocks and Slice port budgets. Figures that rest on a timing model or on the register file's typical-only view are estimates, and are marked so.
+Every figure below names the run it comes from. The design is not signed off: that needs one ``make signoff`` run from a clean checkout with SIGNOFF PASS at every level and the project's own checks passing with nothing open, and the items below stay open. Each level's hand-off database has had a whole sign-off of both modes with SIGNOFF PASS: the slice's hold trim on the sixth start of slice run 16's ECO stage (``slice-trim-16``, 66355a3) and the top's ECO stage of run 32 (``top-eco-32``, 401fe3d), which reads exactly that slice's views; run 32 rebuilt the top of run 31 from an empty build folder with the same figures. The slice's views put its registers' mean clock insertion at 246.8 ps at SS. Flat timing across both levels meets setup and hold at SS and FF; the flat clock-arrival spread and the slice port budgets that it finds exceeded stand in signoff/pending, as given under Clocks and Slice port budgets. Figures that rest on a timing model or on the register file's typical-only view are estimates, and are marked so.
 
 Placement and orientation
 -------------------------
@@ -47,7 +47,7 @@ Port budgets are the delays that the cluster may use outside the block. They are
    * - interface
      - ports
      - clock
-     - pins (top run 31)
+     - pins (top run 32)
      - outside, max and min (ps)
    * - triangle
      - ``tri_valid``, ``tri_data[127:0]`` in, ``tri_ready`` out
@@ -92,7 +92,7 @@ Port budgets are the delays that the cluster may use outside the block. They are
 
 In the shift mode every port keeps 4,000 ps of its 10 ns cycle outside.
 
-The whole sign-off of top run 31's ECO stage (``top-eco-31``) meets every port budget at SS, TT and FF in both modes. Port skew is 35.5 ps against 50 ps, so every one of the 834 port registers lies within the band, and every port has a buffer. The L2 bus inputs, which run 17 missed by 32.3 ps of hold, meet hold at every corner.
+The whole sign-off of top run 32's ECO stage (``top-eco-32``) meets every port budget at SS, TT and FF in both modes. Port skew is 35.5 ps against 50 ps, so every one of the 834 port registers lies within the band, and every port has a buffer. The L2 bus inputs, which run 17 missed by 32.3 ps of hold, meet hold at every corner.
 
 Clocks
 ------
@@ -113,9 +113,9 @@ Clocks
      - 30 ps, 8 ps
      - 137.9, 99.6, 78.5 ps
 
-The insertion is the mean arrival at the block's registers in the sign-off of top run 31's ECO stage, which is also the reference of every port budget. The two clocks are asynchronous. Both SDCs derate cells and wires by 5% each way.
+The insertion is the mean arrival at the block's registers in the sign-off of top run 32's ECO stage, which is also the reference of every port budget. The two clocks are asynchronous. Both SDCs derate cells and wires by 5% each way.
 
-Each slice's ``clk`` pin is driven by the top's tree. Inside the slice, the sign-off of the signed slice (``slice-trim-16``) puts the mean arrival at 272.6 ps (SS), 201.8 ps (TT) and 162.5 ps (FF) after the slice pin. The slice's views carry its registers' mean insertion midway between early and late arrivals, 246.8 ps at SS (``omb_slice_clock_insertion.txt``), and the top's tree aims each slice clock pin at the spine registers' mean less that figure. Flat timing of both routed levels (``make check-flat`` on slice run 16's hold trim inside top run 31's ECO stage) puts the slices' registers and the spine's 6.6 ps apart on average at SS (602.3 and 608.9 ps, late rising arrivals) and 6.2 ps apart at FF (368.9 and 362.7 ps), estimates on the register file's typical view. Run 17, which tapped each slice early by the model's longest clock path, had them 132 ps apart.
+Each slice's ``clk`` pin is driven by the top's tree. Inside the slice, the sign-off of the signed slice (``slice-trim-16``) puts the mean arrival at 272.6 ps (SS), 201.8 ps (TT) and 162.5 ps (FF) after the slice pin. The slice's views carry its registers' mean insertion midway between early and late arrivals, 246.8 ps at SS (``omb_slice_clock_insertion.txt``), and the top's tree aims each slice clock pin at the spine registers' mean less that figure. Flat timing of both routed levels (``make check-flat`` on slice run 16's hold trim inside top run 32's ECO stage) puts the slices' registers and the spine's 6.4 ps apart on average at SS (615.3 and 608.9 ps, late rising arrivals) and 15.8 ps apart at FF (378.5 and 362.7 ps), estimates on the register file's typical view. Run 17, which tapped each slice early by the model's longest clock path, had them 132 ps apart.
 
 Resets
 ------
@@ -173,7 +173,7 @@ The block has 41 chains, each from ``scan_in[i]`` to ``scan_out[i]``, which shif
      - 949 (942 on chain 40)
      - 32 to 39
 
-The table is the trace of the scan shift check (``make check-scan-top``) on top run 31's ECO stage with the signed slice inside, which shifted every chain. Chain 40 starts with the register-clock flops and hands over to the core flops through a lockup latch (``u_spine_scan_lockup``), which is open while ``reg_clk`` is low.
+The table is the trace of the scan shift check (``make check-scan-top``) on top run 32's ECO stage with the signed slice inside, which shifted every chain. Chain 40 starts with the register-clock flops and hands over to the core flops through a lockup latch (``u_spine_scan_lockup``), which is open while ``reg_clk`` is low.
 
 Supplies and power grid
 -----------------------
@@ -182,7 +182,7 @@ The block has one supply pair, VDD and VSS, at 0.7 V. The abstract gives the M9 
 
 The mesh has 1.9 um straps on M8 and M9, one of each net every 6.0 um, and the top lands each slice's M6 supply pins from M7 (doc/plan.rst gives the derivation).
 
-The bumps stand 40 um apart on each rail, VSS half a pitch off VDD, with both grids centred on the die: 70 VDD and 63 VSS feed points on the M9 straps (``make top-bumps``, listed under [power] in signoff/omb_top.toml). At the workload power of top run 31's ECO stage (378.6 mW, each slice counted at the 92.72 mW of its own sign-off) a rail carries about 541 mA, or 7.7 mA a VDD bump and 8.6 mA a VSS bump on an even share. These currents are estimates, because the register files' power comes from their typical view with 2.5 mW added to each.
+The bumps stand 40 um apart on each rail, VSS half a pitch off VDD, with both grids centred on the die: 70 VDD and 63 VSS feed points on the M9 straps (``make top-bumps``, listed under [power] in signoff/omb_top.toml). At the workload power of top run 32's ECO stage (378.6 mW, each slice counted at the 92.72 mW of its own sign-off) a rail carries about 541 mA, or 7.7 mA a VDD bump and 8.6 mA a VSS bump on an even share. These currents are estimates, because the register files' power comes from their typical view with 2.5 mW added to each.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ The bumps stand 40 um apart on each rail, VSS half a pitch off VDD, with both gr
      - 0.8%
      - 0.34% (2.4 mV)
      - 0.29% (2.1 mV)
-   * - top (``top-eco-31``)
+   * - top (``top-eco-32``)
      - 2.2%
      - 1.88% (13.1 mV)
      - 1.88% (13.2 mV)
@@ -205,7 +205,7 @@ Both levels meet their share, so the block's drop stays within 3% with the slice
 L2 request bus
 --------------
 
-The cluster's L2 request bus crosses the block from west to east through one register stage in the spine's L2 station. Its 73 inputs stand on the west edge and its 73 outputs on the east edge, on M6 from y = 193.104 to 238.928 um on the band's open tracks (top run 31). This is the height of the upper slices' band, which runs from 46.08 to 92.16 um inside each slice (192.96 to 239.04 um in the block), and the bus runs through ``u_slice_nw``, the spine and ``u_slice_ne`` on M6 in that band.
+The cluster's L2 request bus crosses the block from west to east through one register stage in the spine's L2 station. Its 73 inputs stand on the west edge and its 73 outputs on the east edge, on M6 from y = 193.104 to 238.928 um on the band's open tracks (top run 32). This is the height of the upper slices' band, which runs from 46.08 to 92.16 um inside each slice (192.96 to 239.04 um in the block), and the bus runs through ``u_slice_nw``, the spine and ``u_slice_ne`` on M6 in that band.
 
 Inside the band each slice keeps M6 free except for its supply pairs (0.288 um straps at a 5.4 um pitch), which leave 613 of the band's 719 M6 tracks open (the signed slice's abstract). The requirement reserves a third of the slice's M6 tracks for the top, 720 of 2,160, so the reservation is missed by 107 tracks and stands in signoff/pending: the register-file columns cross the band, and without the straps there the files would drop about 8%, ten times the slice's share. Outside the band the slice abstract covers M6 whole. The top's M7 straps cover some gcell columns over the band completely, and in run 31 global routing left 4 gcells over on M7 to the detailed router, which routed the top with no marker left.
 
@@ -227,77 +227,77 @@ Each slice port is registered at both ends, and the slice's SDC gives every port
    * - ``rst_n``
      - in
      - 500 and 0
-     - 315.4 (``u_slice_nw``)
-     - 27.9
+     - 339.8
+     - 33.7
    * - ``job_valid``
      - in
      - 500 and 0
-     - 131.3
-     - 8.7
+     - 143.6
+     - 9.1
    * - ``job_data``
      - in
      - 500 and 0
-     - 305.2
-     - -2.0 (``u_slice_sw/job_data[122]``)
+     - 318.6
+     - -6.8 (``u_slice_sw/job_data[29]``)
    * - ``credit``
      - out
      - 500 and 0
-     - 278.8
-     - -19.2 (``u_slice_nw``)
+     - 293.1
+     - -10.9 (``u_slice_nw/credit``)
    * - ``fill_valid``
      - in
      - 500 and 0
-     - 302.6
-     - 43.4
+     - 350.4
+     - 40.7
    * - ``fill_beat``
      - in
      - 500 and 0
-     - 212.9
-     - 0.0
+     - 218.6
+     - -4.8 (``u_slice_sw/fill_beat[2]``)
    * - ``fill_buffer``
      - in
      - 500 and 0
-     - 209.3
-     - 10.2
+     - 217.9
+     - 6.0
    * - ``fill_data``
      - in
      - 500 and 0
-     - 221.1
-     - -2.0 (``u_slice_sw/fill_data[109]``)
+     - 232.0
+     - -6.7 (``u_slice_sw/fill_data[109]``)
    * - ``result_valid``
      - out
      - 500 and 0
-     - 336.4
-     - 9.2
+     - 420.2
+     - 34.5
    * - ``result_tag``
      - out
      - 500 and 0
-     - 353.4
-     - -16.7 (``u_slice_nw/result_tag[2]``)
+     - 408.3
+     - 1.2
    * - ``result_word``
      - out
      - 500 and 0
-     - 291.6
-     - -40.1 (``u_slice_nw/result_word[23]``)
+     - 332.7
+     - -32.5 (``u_slice_nw/result_word[23]``)
    * - ``conflict``
      - out
      - 500 and 0
-     - 168.8
-     - -14.4 (``u_slice_sw/conflict[1]``)
+     - 203.5
+     - -5.9 (``u_slice_sw/conflict[0]``)
    * - ``scan_in``
      - in
      - 500 and 0
-     - 754.5 (``u_slice_ne/scan_in[5]``)
-     - -9.1 (``u_slice_sw/scan_in[5]``)
+     - 756.8 (``u_slice_ne/scan_in[5]``)
+     - 8.4
    * - ``scan_out``
      - out
      - 500 and 0
-     - 705.3 (``u_slice_ne/scan_out[1]``)
-     - 35.1
+     - 750.0 (``u_slice_nw/scan_out[1]``)
+     - 53.6
 
-The table gives, for each group, the most and the least time that the flat check (``make check-flat``, slice run 16's hold trim inside top run 31's ECO stage, both extracted) measured outside the slice, over the four slices: the late use at SS in func, the early at FF. An input is judged at its loads inside the slice and an output at its driver there. ``scan_en`` and ``test_mode`` are held by case analysis in func and are not timed. These figures are estimates on the register file's typical view.
+The table gives, for each group, the most and the least time that the flat check (``make check-flat``, slice run 16's hold trim inside top run 32's ECO stage, both extracted, with the nets across the slice edges joined) measured outside the slice, over the four slices: the late use at SS in func, the early at FF. An input is judged at its loads inside the slice and an output at its driver there. ``scan_en`` and ``test_mode`` are held by case analysis in func and are not timed. These figures are estimates on the register file's typical view.
 
-Late, only the scan ports exceed the budget: all 64 are over 500 ps (4,254.5 ps in shift, where the top's port budget is the tester's 4 ns), since chains 0 to 31 run straight from the top's own scan ports, whose budget is 500 ps in func. Flat setup is met on them in both modes. Early, 253 of the 2,404 ports use less than 0 ps, in the groups with a negative figure above, most of them ``result_word`` outputs into the spine's station registers, which are clocked up to 40 ps after the slice registers' mean. Flat hold on these paths is met at SS and missed by 0.9 ps at FF on 5 of them, from ``u_slice_nw``'s result registers into ``u_spine.g_station[0]``; those stand in signoff/pending.
+Late, only the scan ports exceed the budget: all 64 are over 500 ps (4,256.8 ps in shift, where the top's port budget is the tester's 4 ns), since chains 0 to 31 run straight from the top's own scan ports, whose budget is 500 ps in func. Flat setup is met on them in both modes. Early, 421 of the 2,404 ports use less than 0 ps, in the groups with a negative figure above: ``fill_data`` (218) and ``job_data`` (50) inputs from the spine, whose registers sit 15.8 ps ahead of the slices' on average at FF, and ``result_word`` outputs (146) into the spine's station registers. Flat hold is met on all of them; these stand in signoff/pending.
 
 Views
 -----
@@ -370,5 +370,5 @@ Known limits of the views
 * The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``. A tool without it needs the port delays rewritten against fixed reference times.
 * The slice's models rest on the register file's typical-only view, with its delays derated by 10% each way, so every slice arc and the top's models built on them are estimates.
 * write_timing_model lists VDD and VSS as plain inputs, and the timing models keep paths inside a level only as arcs at its pins.
-* Each arc of a timing model has one table. In the slice's fast view the clock-to-output of ``result_word[11]`` starts at 229.8 ps, where flat timing takes 190.9 ps from the slice's clock pin to that port (early derate included), so a hold check against the fast views reads up to about 29 ps too much hold at the outputs. The slice's output arcs include the 10 fF output load of its SDC (13.2 ps at that port) and the fast view takes the late path (about 9 ps), so the slow views read the outputs late as well, by the load's share. Judge hold across a level's edge with the netlists and SPEF, as the flat check does.
+* Each arc of a timing model has one table. The slice's views count the SDC's 10 fF output load inside every output arc (13.2 ps at ``result_word[11]``), and the fast view takes the late path (8.7 ps there, from the pins' maximum capacitance), so a hold check against the fast views reads about 20 ps too much hold at the slice outputs: 28.1 ps into ``u_spine.g_station[0].result_in_word[11]`` on top run 32, where flat timing reads 9.7 ps. The slow views read the outputs late by the load's share. Judge hold across a level's edge with the netlists and SPEF, as the flat check does; read each level's SPEF with the top's first (OpenSTA joins a net across the edge only in that order).
 * No power-aware netlist and no LVS netlist are handed off, since the flow's ``make lvs`` does not run as installed.

@@ -111,3 +111,6 @@ slice-trim-16,2026-12-26,omb_slice,trim,0.012,0.000,0.004,,0,,10251.3,66355a3
 top-route-31,2026-12-26,omb_top,route,,,,,0,,,480dd02
 top-final-31,2026-12-26,omb_top,final,-0.006,-0.006,-0.013,,0,,7306.1,480dd02
 top-eco-31,2026-12-26,omb_top,eco,0.001,0.000,0.003,,0,,7356.6,7824246
+top-route-32,2026-12-27,omb_top,route,,,,,0,,,401fe3d
+top-final-32,2026-12-27,omb_top,final,-0.006,-0.006,-0.013,,0,,7306.1,401fe3d
+top-eco-32,2026-12-27,omb_top,eco,0.001,0.000,0.003,,0,47294,7356.6,401fe3d

@@ -20,8 +20,8 @@ omb_top,bench_sustained_mtri_per_cycle,5.361
 omb_top,cell_area_um2,7356.56
 omb_top,core_area_um2,111905
 omb_top,die_area_um2,112117
-omb_top,excepted_endpoints,2054
-omb_top,exceptions,20
+omb_top,excepted_endpoints,1748
+omb_top,exceptions,18
 omb_top,hold_slack_ns,0.002652
 omb_top,max_delays_ns,16
 omb_top,period_ns,1

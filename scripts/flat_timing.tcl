@@ -38,7 +38,7 @@ foreach slice $slices {
 
 # PARASITICS
 # The top's SPEF first: read in this order, the timer joins each net across a slice edge at the
-# slice pin. Read the other way, such a net kept no wire of either level (on top run 31's routed
+# slice pin. Read the other way, such a net kept no wire of either level (on top run 32's routed
 # database, 0 fF on u_slice_nw's clk net against 7.08 fF from the two files).
 read_spef $::env(TOP_SPEF)
 foreach slice $slices {
