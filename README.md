@@ -35,7 +35,7 @@ Each figure names its run (runs/runs.csv) and commit. Figures that rest on the r
 | flat timing, func and shift | setup and hold met at SS and FF | setup +1.2 ps SS, +162.6 ps FF; hold +10.0 ps SS, +2.7 ps FF, with every net across a slice edge carrying both levels' wire (estimates) | `make check-flat` (5c49c78) on `slice-trim-16` inside `top-eco-32` |
 | flat clock arrival | one mean arrival for slices and spine | slices 615.3 ps and spine 608.9 ps at SS (6.4 ps apart; run 17: 132 ps); the check's bound of 50 ps on every register fails at 120.3 ps on `u_slice_nw/g_lane[1].u_lane.window3[56]` | `make check-flat`, same run |
 | slice port budgets | 500 ps outside, 0 ps at least | late only the 64 scan ports exceed (756.8 ps), fed straight from the top's scan ports; 421 ports under 0 ps early (-32.5 ps), results into the spine's station and inputs from the spine | `make check-flat`, same run; table in doc/integration.rst |
-| hand-off views | every view reads back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF and SDC of both levels (21 files) read back | `make handoff check-handoff` on `slice-trim-16` and `top-eco-31`, b47d28b; not repeated on `top-eco-32` |
+| hand-off views | every view reads back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF and SDC of both levels (21 files) read back | `make handoff check-handoff` on the rebuilt `slice-trim-16` (its sign-off's extraction from build/signoff/omb_slice_rebuild) and `top-eco-32`, b38bb1a |
 
 Records: runs/omb_slice_route.rst and runs/omb_top_route.rst hold each level's back-end runs with report excerpts and pictures, runs/signoff.csv the figures of each level's recorded sign-off, and runs/window_size.rst the window-size choice.
 
