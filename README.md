@@ -4,7 +4,7 @@ VAXJO-OMB is the opacity micromap builder of a GPU's ray-tracing acceleration-st
 
 ![Top, run 32's ECO stage: the four slices as boxes around the routed spine](runs/omb_top_eco_32.png)
 
-The design is **not signed off**. It is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass, the flat timing check among them, with nothing open, and two requirements stay missed (below). The present build was made from an empty build folder by `make signoff`'s stages at 401fe3d, in two sessions: `make signoff` took the slice to its hold trim and views and the top to global route, and `make top-final`, `top-signoff-base` and `top-eco` went on from there. On it each level's hand-off database has a whole sign-off with **SIGNOFF PASS** (both modes): the slice's hold trim, rebuilt with `slice-trim-16`'s figures (that run, 66355a3, is on record; the rebuilt one's sign-off was not recorded), and the top's ECO stage of run 32 (`top-eco-32`, `signoff run ... --record`), built on exactly that slice's views, with the shift SDC that times chain 40's lockup latch between the two clocks. The own checks pass on it (scan shift of every chain, four-state reset, targets, and flat timing, which now joins the nets across the slice edges), with these items open in signoff/pending: the slice leaves 613 of the 720 M6 tracks that the requirement reserves for the top, registers lie up to 120.3 ps from the flat mean clock arrival against a bound of 50 ps, and the slice port budgets are exceeded at the scan ports and used below 0 ps at 421 ports. Release 1.0 is not stated. The figures below come from the commits named in each row; this README was written at the commit that adds it.
+The design is **not signed off**. It is signed off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass, the flat timing check among them, with nothing open, and the items listed under Status stay open. The present build was made from an empty build folder by `make signoff`'s stages at 401fe3d, in two parts: `make signoff` took the slice to its hold trim and views and the top to global route, and `make top-final`, `top-signoff-base` and `top-eco` went on from there. On it each level's hand-off database has a whole sign-off with **SIGNOFF PASS** (both modes): the slice's hold trim, rebuilt with `slice-trim-16`'s figures (that run, 66355a3, is on record; the rebuilt one's sign-off was not recorded), and the top's ECO stage of run 32 (`top-eco-32`, `signoff run ... --record`), built on exactly that slice's views, with the shift SDC that times chain 40's lockup latch between the two clocks. The own checks pass on it (scan shift of every chain, four-state reset, targets, and flat timing, which now joins the nets across the slice edges), with these items open in signoff/pending: the slice leaves 613 of the 720 M6 tracks that the requirement reserves for the top, registers lie up to 120.3 ps from the flat mean clock arrival against a bound of 50 ps, and the slice port budgets are exceeded at the scan ports and used below 0 ps at 421 ports. Release 1.0 is not stated. The figures below come from the commits named in each row; this README was written at the commit that adds it.
 
 ## Targets and results
 
@@ -47,11 +47,11 @@ The RTL was frozen at slice 89e9c16 and top 4e6642b; since then the spine's cloc
 
 Closed: the specification and plan (doc/interface.rst, doc/plan.rst), the design review (doc/design_review.rst), integration notes (doc/integration.rst), the reference model, the RTL, the testbench with coverage and mutants, constraints for both modes, a whole sign-off with SIGNOFF PASS of each level's hand-off database, and the own checks with their damaged-input tests (scan shift, reset, targets, floorplan, flat timing, hand-off read-back).
 
-Open, so the design is not signed off (each item stands in signoff/pending with its figures and cause):
+Open, so the design is not signed off (the check items stand in signoff/pending with their figures and causes):
 - The M6 reservation: the band leaves 613 of the 720 M6 tracks that a third of the slice's asks for, because the slice's M6 supply pairs cross it. Kept out of the band, they would leave the four register files whose columns cross it fed along their M5 straps from one end over about 24 um, about 58 mV (8%) by the plan's hand method against the slice's 0.8% share, so meeting both needs a floorplan with no register file in the band and new layouts of both levels.
 - The flat check's clock arrival (every register within 50 ps of the mean: 120.3 ps at `u_slice_nw/g_lane[1].u_lane.window3[56]` at SS) and the slice port budgets (the scan ports' late budget, fed straight from the top's scan ports, and early use below 0 ps at 421 ports, results into the spine's station and inputs from the spine). Flat setup and hold are met on every one of these paths.
 - The slice's fast view reads about 20 ps too much hold at the slice outputs (28.1 ps at `u_slice_nw/result_word[11]` into the spine's station, where flat timing reads 9.7 ps): write_timing_model counts the SDC's 10 fF output load inside every output arc and writes the late path. The fix (f366b5b: no output load, the early path in the fast view; 8.3 ps on the same path) changes every top stage, so it is held back (b9240a5) for a top run of its own; until then flat timing judges hold across the slice edge, and the top's sign-off does not.
-- Release 1.0: the build above spans two sessions and leaves the items above open, so no release is stated.
+- Release 1.0: the build above was made in two parts and leaves the items above open, so no release is stated.
 - Repetitions left: the two levels' restitch.tcl, and useful_skew.tcl against flow/common/clock_tap.tcl, both inputs of the slice's tree stage, which folding would rebuild.
 
 ## Build and test
