@@ -49,7 +49,7 @@ Closed: the specification and plan (doc/interface.rst, doc/plan.rst), the design
 
 Open, so the design is not signed off (the check items stand in signoff/pending with their figures and causes):
 - The M6 reservation: the band leaves 613 of the 720 M6 tracks that a third of the slice's asks for, because the slice's M6 supply pairs cross it. Kept out of the band, they would leave the four register files whose columns cross it fed along their M5 straps from one end over about 24 um, about 58 mV (8%) by the plan's hand method against the slice's 0.8% share, so meeting both needs a floorplan with no register file in the band and new layouts of both levels.
-- The flat check's clock arrival (every register within 50 ps of the mean: 120.3 ps at `u_slice_nw/g_lane[1].u_lane.window3[56]` at SS) and the slice port budgets (the scan ports' late budget, fed straight from the top's scan ports, and early use below 0 ps at 421 ports, results into the spine's station and inputs from the spine). Flat setup and hold are met on every one of these paths.
+- The flat check's clock arrival (every register within 50 ps of the mean: 120.3 ps at SS at `u_slice_nw/g_lane[1].u_lane.window3[56]`, which the slice's useful skew clocks 91.6 ps late through four skew-tap buffers) and the slice port budgets (the scan ports' late budget, fed straight from the top's scan ports, and early use below 0 ps at 421 ports, results into the spine's station and inputs from the spine). Flat setup and hold are met on every one of these paths.
 - The slice's fast view reads about 20 ps too much hold at the slice outputs (28.1 ps at `u_slice_nw/result_word[11]` into the spine's station, where flat timing reads 9.7 ps): write_timing_model counts the SDC's 10 fF output load inside every output arc and writes the late path. The fix (f366b5b: no output load, the early path in the fast view; 8.3 ps on the same path) changes every top stage, so it is held back (b9240a5) for a top run of its own; until then flat timing judges hold across the slice edge, and the top's sign-off does not.
 - Release 1.0: the build above was made in two parts and leaves the items above open, so no release is stated.
 - Repetitions left: the two levels' restitch.tcl, and useful_skew.tcl against flow/common/clock_tap.tcl, both inputs of the slice's tree stage, which folding would rebuild.
