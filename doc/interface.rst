@@ -301,7 +301,7 @@ The builder holds two tile buffers, 0 and 1. Each buffer is in one of four state
    * - current
      - triangles are being accepted against it
    * - draining
-     - no longer current, holds triangles whose last word has not left the output port
+     - no longer current and not yet empty (see Triangles and buffers)
 
 Buffers are filled alternately, starting with buffer 0 after a reset. The fill target is the buffer after the last one completed. Beats are accepted (``tex_ready`` = 1) exactly while the fill target is empty, apart from the first edges after a core reset (see Resets). When beat 127 arrives with ``tex_last`` = 1, the target becomes loaded and the fill target moves to the other buffer.
 

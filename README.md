@@ -52,6 +52,7 @@ Open, so the design is not signed off (the check items stand in signoff/pending 
 - The flat check's clock arrival (every register within 50 ps of the mean: 120.3 ps at SS at `u_slice_nw/g_lane[1].u_lane.window3[56]`, which the slice's useful skew clocks 91.6 ps late through four skew-tap buffers) and the slice port budgets (the scan ports' late budget, fed straight from the top's scan ports, and early use below 0 ps at 421 ports, results into the spine's station and inputs from the spine). Flat setup and hold are met on every one of these paths.
 - The slice's fast view reads about 20 ps too much hold at the slice outputs (28.1 ps at `u_slice_nw/result_word[11]` into the spine's station, where flat timing reads 9.7 ps): write_timing_model counts the SDC's 10 fF output load inside every output arc and writes the late path. The fix (f366b5b: no output load, the early path in the fast view; 8.3 ps on the same path) changes every top stage, so it is held back (b9240a5) for a top run of its own; until then flat timing judges hold across the slice edge, and the top's sign-off does not.
 - Release 1.0: the build above was made in two parts and leaves the items above open, so no release is stated.
+- Not checked by any test: the cycles in which a buffer is draining with no triangle left to send (one after a switch away from a buffer that holds none, two after the last word of its last triangle leaves; Interface specification, Triangles and buffers). The bench judges STATUS only after 40 cycles without port activity, and its buffer model and the reference model move such a buffer straight to empty.
 - Repetitions left: the two levels' restitch.tcl, and useful_skew.tcl against flow/common/clock_tap.tcl, both inputs of the slice's tree stage, which folding would rebuild.
 
 ## Build and test
